@@ -1,0 +1,48 @@
+Design review
+=============
+
+The plan was reviewed on the requirements and the plan alone, by working
+concrete cases through it. A second round of cases came later, from the same
+documents. Each finding below names the failing case, its severity, the fix
+that the specification now carries, or the reason for none, and the test or
+run that covers it.
+
+===== ======================================================== ======== ============================================================ ==============================================
+item  failing case                                             severity fix                                                          covered by
+===== ======================================================== ======== ============================================================ ==============================================
+R1    ``fwd_clk`` through a clock gate leads data from scan    high     a delay of dont_touch clock inverter pairs after the gate,   partition sign-off port budget on ``dac_data``
+      registers by their clock-to-output, so data trails by             equal to the register's clock-to-output less the gate's      against ``fwd_clk`` at SS and FF; skew report
+      45 to 80 ps at SS against +45 ps                                  delay; window budget of 35 ps; non-inverting output cells
+R2    the top derates whole partition arcs of about 340 ps     high     views written one corner per session, derates in the arcs,   top sign-off timing; skew report from flat
+      again, which uses up 34 ps of the 45 ps window                    no further derate on ``u_half*`` at the top, trunk split     extracted timing at both corners
+                                                                        between the two partitions of a lane
+R3    the odd partition's 97th symbol, precoded, does not      high     the corridor takes symbol 0 of the next word from the edge-4 testbench run workload (PRBS31Q, Gray,
+      exist in any register before edge 5                               logic                                                        precoding, every sample of both partitions
+                                                                                                                                     from the first word)
+R4    a commit requested during a load copies a half-written   medium   only the table builder commits, between loads; requests      testbench run tables: commit request during a
+      table; a core reset mid-load leaves a half-written                wait with status; shadows invalid after reset until loaded;  load, core reset during a load
+      shadow                                                            both partitions of a lane written on one cycle
+R5    a reset of one side of the capture handshake lets the    medium   capture only after arm seen low; done falling while arm is   testbench runs capture and handshake:
+      capture side overwrite rows that the core is reading              high aborts; minimum arm-low time and reset lengths stated   during a capture and during the adapter's read,
+                                                                                                                                     ``core_rst_n`` alone during a capture
+R6    a register write to a running lane's pattern memory      medium   access only while the lane is stopped, otherwise immediate   testbench runs patterns and registers; tap
+      corrupts a word; holding it off deadlocks the port; a             acknowledge, write dropped, read 0, sticky error; atomic     writes during adaptation in run capture
+      tap write is lost between the adapter's read and write            adapter update with fixed priority; tap writes refused
+                                                                        while the lane adapts
+R7    twelve pattern SRAMs in one 42 um band come near the     medium   0.5% of drop in the partition and 2.5% at the top; M8        sign-off ir at both levels and their sum
+      top's drop limit                                                  straps on the partitions' M6 strap positions; bumps given
+                                                                        as points across their landings
+R8    the top cannot be 18,000 cells; a second corridor stage  medium   one corridor stage, latency 8; the top counted unit by unit  first synthesis count in the run records
+      buys nothing                                                      at the first synthesis
+R9    a pattern of a length that is not a multiple of 96       medium   none: a partial last row needs a second read in the cycle    testbench run patterns, 1 and 256 rows across
+      symbols cannot always be stored repeated                          of the wrap, which single-port SRAMs cannot give; lengths    the wrap
+                                                                        are whole rows
+R10   ``cap_rst_n`` pulsed before done leaves arm high and     high     the capture side's reset state reaches the core as a level;  testbench runs capture and handshake:
+      done low for ever, so the adapter hangs                           the core aborts, holds arm low during that reset and for 32  a half-stored capture, and the core arming
+                                                                        cycles after it, then re-arms                                while ``cap_rst_n`` is asserted
+R11   a commit for one lane's adapter load makes another       medium   loads never commit by themselves; commits wait while hold is testbench run capture: a held group and an
+      lane's staged tables live before its group is complete            set, so a group of lanes goes live on one edge               adapter pass on another lane
+R12   a reset asserted asynchronously into synchronous-reset   high     each reset synchronizer is followed by two plain registers,  testbench run writeback: core reset during
+      registers can change an SRAM address before its write             and every synchronous reset comes from the second, so the    an adapter's write-back; sign-off timing of
+      enable, so another tap word is overwritten                        reset is asserted on a clock edge and timed                  the reset paths
+===== ======================================================== ======== ============================================================ ==============================================

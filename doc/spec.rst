@@ -1,0 +1,521 @@
+Manganite-TXFFE specification
+=============================
+
+Manganite-TXFFE is the transmit FIR of a four-lane 224G PAM4 BERT pattern
+generator. Each lane runs at 106.25 GBd into a two-way interleaved DAC. The
+block generates or replays pattern symbols, filters them with a FIR whose
+coefficients combine transmit pre-emphasis with the inter-symbol interference
+of an emulated channel, and forwards 48 8-bit samples per core cycle, with a
+forwarded clock, to each of eight sub-DACs. It is built in ASAP7 as a top level
+(``txffe``) that holds eight hardened copies of one half-lane partition
+(``ffe_half``).
+
+The ports and registers, and the rules for every request that can meet
+another on one address or resource, are given in the interface description
+(``interface.rst``). This document gives the function, the pipeline, the
+clocks and resets, the floorplan and the budgets.
+
+Levels
+------
+
+========= ============ =========================== =============
+level     module       instances                   planned cells
+========= ============ =========================== =============
+top       ``txffe``    1                           see `Size`_
+partition ``ffe_half`` ``u_half0`` to ``u_half7``  27,000 each
+========= ============ =========================== =============
+
+``u_half(2k)`` produces the even samples of lane k and ``u_half(2k+1)`` the
+odd samples. All eight are one hardened block, instantiated without parameter
+override. The number of taps is ``NUM_TAPS`` in the package ``ffe_pkg``
+(range 5 to 8), set to 8 after the first synthesis (see `Size`_). There are always two pre-cursor taps and one main tap, so the
+number of post-cursor taps is ``NUM_POST = NUM_TAPS - 3``.
+
+Symbols and framing
+-------------------
+
+A PAM4 symbol is a 2-bit level from 0 (lowest) to 3 (highest). A lane word
+holds 96 symbols, symbol i in bits 2i+1:2i, symbol 0 first in time. Every lane
+produces one lane word per core cycle, which is 96 symbols per lane per
+cycle at 1.107 GHz, or 106.25 GBd.
+
+Both partitions of a lane receive a 96-symbol input word. The even partition
+takes lane symbols 0 to 95 of word t. The odd partition takes lane symbols 1
+to 95 of word t and symbol 0 of word t+1. For an input word whose first symbol
+has lane index b, a partition produces the 48 outputs at lane positions
+n = b - 2 + 2j, j = 0 to 47. Sample j uses the symbols n - NUM_POST to n + 2,
+so a partition needs its current word and the last 2 + NUM_POST symbols of its
+previous word, and no later word. The even partition gives the even positions,
+the odd partition the odd positions, and the DAC sees the output two symbols
+after the input framing, which is a fixed delay.
+
+FIR
+---
+
+The taps are numbered k = 0 to NUM_TAPS - 1. Tap 0 and tap 1 are the
+pre-cursor taps, tap 2 is the main tap and taps 3 and up are post-cursor taps.
+With s(n) the symbol at lane position n, the sum for position n is::
+
+    y(n) = T0[s(n+2)] + T1[s(n+1)] + M[s(n-1), s(n)] + T3[s(n-1)] + ... + T(NUM_TAPS-1)[s(n-NUM_TAPS+3)]
+
+Every table entry is a 10-bit signed value (``TBL_W`` = 10). The main-tap
+table M has 16 entries indexed by 4 s(n-1) + s(n), so that it can model the
+nonlinearity of each level as a function of the previous one. The other
+tables have 4 entries indexed by their symbol. The sum is exact (13 bits
+signed for eight taps), and the output sample is::
+
+    d(n) = min(255, max(0, y(n) + 128))
+
+Each partition holds an active and a shadow copy of every table. The FIR reads
+the active copy. A table write stores one entry into the shadow copy, and a
+commit copies the whole shadow into the active copy on one clock edge. The
+shadow address map is:
+
+============= ======================================================
+address       entry
+============= ======================================================
+0 .. 15       main tap, M[p, c] at 4 p + c
+16 + 4 m + s  tap k, for s = 0 to 3, with m = k for k < 2 and m = k - 1 for k > 2
+============= ======================================================
+
+With eight taps the map ends at 43. Addresses beyond the last entry are ignored.
+Both copies are cleared by the core reset, so a partition drives 128 on every
+sample until the first commit.
+
+The 48 lookups of each table bit run across the whole partition, and each
+symbol feeds seven neighbouring outputs. The lookups and a carry-save tree
+that compresses the NUM_TAPS values to two words take one cycle, and the
+carry-propagate add, the offset and the saturation the next. The
+distributed-arithmetic grouping of tap lookups and the carry-save adder trees
+are described in "Design of a High-Order FIR Filter Based on FPGA" (section
+4.7, and sections 5.1.6 to 5.2.2). Their FPGA results are not used here.
+
+Lane sources
+------------
+
+Each lane has one source, selected in its ``LANE_CFG`` register:
+
+====== ==================== =========================================
+code   source               recurrence (s is the bit sequence)
+====== ==================== =========================================
+0      PRBS7                s(n) = s(n-7) xor s(n-6)
+1      PRBS9                s(n) = s(n-9) xor s(n-5)
+2      PRBS13               s(n) = s(n-13) xor s(n-12) xor s(n-2) xor s(n-1)
+3      PRBS15               s(n) = s(n-15) xor s(n-14)
+4      PRBS23               s(n) = s(n-23) xor s(n-18)
+5      PRBS31               s(n) = s(n-31) xor s(n-28)
+6      user pattern         rows of the lane's pattern memory
+7      constant             every symbol equal to ``LANE_CFG.level``
+====== ==================== =========================================
+
+A PRBS of degree d starts from its seed. With the seed's low d bits as
+e(0) to e(d-1), the bits before the sequence are s(-d + i) = e(i), so that
+e(d-1) is the last bit before s(0). A seed whose low d bits are all zero is
+taken as all ones.
+
+In binary form (``LANE_CFG.q`` = 0) each bit gives one symbol, level 3 for a
+one and level 0 for a zero, and 96 bits are used per cycle. In quaternary form
+(``LANE_CFG.q`` = 1) bits 2i and 2i+1 of the cycle's 192 bits give symbol i,
+with bit 2i as its high bit, as the PRBS13Q and PRBS31Q patterns of IEEE 802.3
+take them.
+
+A user pattern is a whole number of 96-symbol rows, from 1 to 256, played from
+row 0 and repeated. A pattern of another length is loaded repeated to a
+multiple of 96 symbols, where that fits in 24,576 symbols. A partial last row
+would need a second memory read in the cycle of the wrap, which the
+single-port memories cannot give.
+
+The source symbols then pass two optional steps, in this order:
+
+* Gray coding (``LANE_CFG.gray``): 0, 1, 2, 3 become 0, 1, 3, 2. Binary form
+  and the constant source skip it.
+* Precoding (``LANE_CFG.precode``): P(i) = (G(i) - P(i-1)) mod 4, over the
+  whole run, with P(-1) = 0 at the start of a run.
+
+A stopped lane sends the idle word, in which every symbol is 0. Configuration
+and seed are read when the run starts. A write to them while the lane runs is
+stored and takes effect at the next start.
+
+Pipeline
+--------
+
+Edges are counted from edge 0, the core clock edge on which the lane's
+core-domain run bit is first set by a ``CONTROL`` write.
+
+==== ============================================ =========
+edge register                                     level
+==== ============================================ =========
+1    PRBS word, or pattern memory read              top
+2    source select, pattern memory data, Gray map   top
+3    precode prefix within each 16-symbol group     top
+4    group and word carries, lane word              top
+5    corridor, 97 symbols                           top
+6    partition input and history                    partition
+7    lookups, carry-save tree to two words          partition
+8    carry-propagate add, offset, saturation        partition
+==== ============================================ =========
+
+A stop mirrors a start. When a ``CONTROL`` write clears the run bit on edge
+S, the last pattern word reaches the lane word register on edge S+3, and idle
+words follow from edge S+4.
+
+The first sample that depends on the pattern leaves on the bus in the cycle
+after edge 8, so the latency from the run bit is 8 core cycles, against the
+limit of 11. Every lane passes the same stages wherever its registers are
+placed, so the latency is equal on all eight partitions. The three spare
+stages may be spent only on every lane alike.
+
+Precoding is a running alternating sum, P(i) = G(i) - G(i-1) + ... +/- P(-1)
+mod 4. With the pre-signed terms H(k) = (-1)^k G(k) and their running sum S(i)
+within the word, P(i) = (-1)^i (S(i) - P'(95)) mod 4, where P'(95) is the last
+precoded symbol of the previous word, so every step of the prefix is a plain
+2-bit addition. Edge 3 registers S within each group of 16 symbols. Edge 4
+adds the sums of the earlier groups and the previous word's carry, and
+applies the sign. Symbol 0 of word t+1
+is therefore known only in the edge-4 logic, from the edge-3 register and the
+lane word register. The corridor register takes lane word t together with
+that symbol, so that it holds 97 symbols, and the odd partition takes symbols
+1 to 96. No register before edge 5 holds it.
+
+One corridor stage is enough. The longest run, from lane 3's source to the far
+pin of ``u_half7``, is under 400 um, about 250 to 470 ps buffered at the slow
+corner. The table write bus, the commit and the partitions' reset pass the
+same number of stages to every partition, so that all partitions swap tables
+on the same edge and the last write always lands before its commit.
+
+Tables, loads and commits
+-------------------------
+
+The tap memory holds sixteen 28-bit words per lane, at word address
+16 l + w:
+
+======== ============= =================================================
+word w   field         meaning
+======== ============= =================================================
+0 .. 7   [9:0]         tap weight W(k) for tap k = w, signed, 1.0 = 512
+0 .. 7   [25:10]       zero-forcing target Z(k), signed, in capture units
+0 .. 7   [26]          the adapter updates this tap
+8 .. 11  [9:0]         PAM4 level L(s) for s = w - 8, signed
+12 .. 15 [7p+6:7p]     main-tap adjustment A(c, p), signed, for c = w - 12
+======== ============= =================================================
+
+Words of taps at or beyond ``NUM_TAPS`` are stored but not used. The table
+builder computes a lane's tables as::
+
+    T(k)[s]  = sat10((W(k) * L(s)) >>> 9)
+    M[p, c]  = sat10(((W(2) * L(c)) >>> 9) + A(c, p))
+
+where ``>>>`` is an arithmetic shift (rounding towards minus infinity) and
+sat10 limits to -512 .. 511. A load reads the lane's words in one burst and
+writes every entry of the lane, one a cycle, to both of its partitions on the
+same cycle, since their tables are identical. A load never commits by itself.
+
+A commit is served only by the table builder, which drives the commit one
+cycle after the last write of a load, at the earliest, and never during a
+load. Commits are requested by a ``TBL_CTRL`` write or by the adapter at the
+end of a pass. A request waits while ``TBL_CTRL.hold`` is set, and while any
+load is pending or running. So software sets hold, requests the loads of a
+group of lanes, and clears hold with a commit request, and every lane of the
+group goes live on one edge. A load or commit that the adapter asks for while
+hold is set waits for the same commit.
+
+After a core reset every lane's shadow counts as invalid until a load of that
+lane has completed. A commit is refused while any lane's shadow is invalid,
+because the commit is broadcast to all partitions: the request is dropped and
+``ERROR.commit_refused`` is set. A core reset during a load leaves that
+lane's shadow invalid.
+
+Capture and droop adapter
+-------------------------
+
+The instrument's calibration sampler sends 16-bit pulse-response samples on
+``cap_data``, qualified by ``cap_valid`` on ``cap_clk``. A capture stores the
+next 1,024 valid samples into two 128 x 64 register files, four samples a
+row. Sample i is stored in register file i[9], row i[8:2], bits
+16 i[1:0] + 15 : 16 i[1:0].
+
+The capture is controlled by two levels. The core raises ``arm``, and the
+capture side raises ``done`` when the 1,024th sample is stored. The core
+reads the memory only while it sees ``done`` high, and lowers ``arm`` when it
+has finished. The capture side then lowers ``done``. After its own reset and
+after each done, the capture side starts a capture only once it has seen
+``arm`` low, and a capture that sees ``arm`` fall before it is complete is
+abandoned without raising ``done``.
+
+The core takes ``done`` falling while ``arm`` is high as an abort: it stops
+reading, discards the pass, lowers ``arm`` and waits for ``done`` low before
+it arms again. The reset state of the capture side is passed to the core as a
+level through a synchronizer. While it is asserted the core aborts any
+capture or pass in progress and holds ``arm`` low. After the core's own reset,
+and after the capture side's reset ends, the core keeps ``arm`` low for at
+least 32 core cycles (29 ns, more than 3 capture clock cycles and the
+synchronizer) and then waits for ``done`` low before it arms again. This is
+the minimum arm-low time.
+
+An adapter pass works on the capture of one lane, whose adapter must be
+enabled. For each tap k below ``NUM_TAPS`` whose update bit is set, it reads
+the capture sample at index c + (k - 2) u modulo 1,024, where c is
+``CAP_CTRL.cursor`` and u is ``CAP_CTRL.spacing``, and then reads, updates and
+writes back tap word k in three consecutive cycles that no other user of the
+tap memory can enter. With the error e = sample - Z(k), the update is a
+sign-sign zero-forcing step::
+
+    W(k) = sat10(W(k) - step)   if e > 0
+    W(k) = sat10(W(k) + step)   if e < 0
+    W(k) unchanged              if e = 0
+
+where ``step`` is ``ADAPT_CTRL.step``. After the last tap the adapter
+requests a load of its lane and a commit, lowers ``arm`` and counts the pass
+in ``PASS_COUNT``. The pass is one step of every enabled tap. Software repeats
+passes until the taps settle.
+
+Clocks
+------
+
+============================ ====================================================== ======== ===== =================================
+clock                        source                                                 func     shift use
+============================ ====================================================== ======== ===== =================================
+``core_clk``                 top port, notch's inner corner                         0.903 ns 10 ns all logic but the port front ends
+``fwd_clk0`` to ``fwd_clk7`` generated on the partitions' output ports, divide by 1 0.903 ns 10 ns forwarded bus
+``cap_clk``                  top port, left edge                                    4.0 ns   10 ns capture write side
+``reg_clk``                  top port, left edge                                    10.0 ns  10 ns register port front end
+============================ ====================================================== ======== ===== =================================
+
+``core_clk``, ``cap_clk`` and ``reg_clk`` are asynchronous to each other in
+both modes. Setup uncertainty is 27 ps and hold uncertainty 8 ps on each. The
+forwarded clocks carry no uncertainty, because the sub-DAC sees the jitter of
+``core_clk`` on its clock and data alike, so the window of +/-45 ps is a skew
+window. Derates are 5% early and late on cells and nets, and 10% on the SRAMs,
+which have a typical view only.
+
+The only crossings are these:
+
+* ``reg_if`` passes a request level into ``core_clk`` through a two-flop
+  synchronizer, with address, data and direction held, and returns the
+  acknowledge level the same way with the read data held.
+* ``reg_if`` also passes the front end's reset state into ``core_clk``
+  through a two-flop synchronizer, and the core takes no request while it is
+  seen. The held request is copied into core registers before it is decoded.
+* ``cap_if`` passes ``arm`` from core to capture and ``done`` and the capture
+  side's reset state from capture to core, each through a two-flop
+  synchronizer. The capture memory is written on ``cap_clk`` and read on
+  ``core_clk`` only while ``done`` is seen high.
+
+The partition generates ``fwd_clk`` from ``core_clk`` through a clock gate,
+enabled after reset, then a delay of clock inverter pairs, then the same
+non-inverting output cell type as the data bits. The gate sits on the same
+clock leaf group as the 384 output registers along the bottom edge, and the
+output registers sit against their pins. The delay stands for the register's
+clock-to-output less the gate's own delay, about 46 ps at the slow corner and
+25 ps at the fast corner in LVT. It is built from cells marked dont_touch, so
+that it tracks the register across corners, and from inverter pairs, because
+buffers stretch the high time at the slow corner. Without it the data trails
+``fwd_clk`` by 45 to 80 ps at the slow corner.
+
+The window at each corner is budgeted as:
+
+=================== ======
+term                ps
+=================== ======
+residual offset     5
+leaf skew           15
+derate              10
+load spread         5
+total               35
+limit               45
+=================== ======
+
+The bus is timed against its own forwarded clock at the pins with a
+multicycle path of 0 for setup and -1 for hold, so that both checks fall on
+the ``fwd_clk`` edge that leaves on the same ``core_clk`` edge as the data.
+That pairing is what the sub-DAC sees, since it samples each word on the
+falling edge of the clock that came with it. The skew report from flat
+extracted timing measures every bit against that edge at both corners, and
+is the check of this exception.
+
+The ``fwd_clk`` high time must lie between 45% and 55% of the period, and the
+two forwarded clocks of one lane must arrive within 60 ps of each other. The
+top's trunk splits for each lane pair at a point between its two partitions,
+so the two clocks share all but their last branch.
+
+The partition's timing views are written one corner per session, from a
+constraint file without driving cells, with the 5% derates in their arcs and
+with a ``core_clk`` to ``fwd_clk`` arc. The top gives the ``u_half*``
+instances no further derate, because a second 5% on an arc of about 340 ps
+would use up the window alone. The skew report from flat extracted timing
+checks that the views agree with the layout.
+
+Modes
+-----
+
+``func`` has ``scan_en`` low. ``shift`` has ``scan_en`` high and every clock
+at 100 MHz from its own port. Registers are swapped to mux-D scan registers
+after the floorplan and stitched by location after the first global
+placement. Chains never mix clock domains. Each partition has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``), and the top has chains of its own for
+each domain. Reset synchronizer and crossing synchronizer registers stay out
+of the chains. Clock gates take ``scan_en`` on their test enable.
+
+Resets
+------
+
+``core_rst_n``, ``cap_rst_n`` and ``reg_rst_n`` are active low and
+asynchronous at the ports. Each enters a reset synchronizer with asynchronous
+assertion and synchronous release in its own domain. Its output then passes
+two plain registers, and every synchronous reset of the domain is driven from
+the second. So a reset is asserted and released on a clock edge, timed like
+any other path, and an SRAM cannot see an address register reset while its
+write enable is still set. All registers but the synchronizers use a
+synchronous reset or none, because ASAP7 scan registers have no asynchronous
+reset. The core reset reaches the partitions through the corridor, as
+``core_srst_n``, with the same depth to all eight.
+
+============== ============================== ==================================
+reset          minimum length                  clears
+============== ============================== ==================================
+``core_rst_n`` 16 ``core_clk`` cycles          lane pipelines, partitions' tables and
+                                               pipelines, register file, builder,
+                                               adapter, core side of both crossings
+``cap_rst_n``  8 ``cap_clk`` cycles            capture side
+``reg_rst_n``  8 ``reg_clk`` cycles            register port front end
+============== ============================== ==================================
+
+The core reset takes 4 cycles through the synchronizer and the two stages and
+then 2 more through the corridor to the partitions, so 16 cycles cover it with
+margin. Each clock must run during its reset.
+
+A reset of one domain alone does this to the others:
+
+* ``core_rst_n`` alone: every lane stops and sends idle words, every table
+  reads zero and every lane's shadow is invalid. A register request pending
+  in the core domain waits and is carried out once the reset ends, on the
+  reset state, and is then acknowledged. The reset also clears the core's
+  acknowledge level, so a request that was already carried out, but whose
+  acknowledge the front end has not yet seen, is carried out a second time
+  on the reset state. A capture in progress is abandoned,
+  as the capture side sees ``arm`` fall. Pattern and tap memories keep their
+  contents, and a write that was under way may be lost, but no other word
+  changes.
+* ``cap_rst_n`` alone: the capture side drops ``done`` and forgets any
+  capture. The core sees the reset state, aborts any pass, holds ``arm`` low
+  for the minimum arm-low time after the reset ends, and can then arm again.
+  A pass aborted so leaves the taps as its last completed update left them.
+* ``reg_rst_n`` alone: the front end drops its request level and returns no
+  acknowledge for a transfer in progress. That transfer may or may not have
+  taken effect in the core. After the reset the front end waits for the core's
+  acknowledge level to be low, and accepts a request only on a rising
+  ``reg_req``, so a request held high through the reset is not taken.
+
+No port accepts a transfer while the logic behind it is in reset: the
+register port gives no acknowledge while the core is in reset, and the capture
+side stores nothing while the core is in reset, since ``arm`` is low.
+
+Floorplan
+---------
+
+::
+
+     H +-----------------------------------+...............+
+       | arm: pattern SRAMs along the top  |     notch     |
+       | edge, lane sources, capture and   | (synthesizer) |
+       | tap SRAMs and register port by    |               |
+       | the left edge                     |               |
+    .55H                                   +X--------------+   X: core_clk
+       | corridor: lane words, table bus, clock trunk      |
+    hp +-----+-----+-----+-----+-----+-----+-----+-----+---+
+       | h0  | h1  | h2  | h3  | h4  | h5  | h6  | h7  |
+     0 +-----+-----+-----+-----+-----+-----+-----+-----+
+         dacN_data and fwd_clkN on the bottom edge
+
+The partition outline follows from its placed cell area at 52% utilization
+and an aspect of 2.5:1 (tall). Data flows from top to bottom: the input and
+history registers along the top edge, the tables in a band below them, one
+column per output, and the output registers along the bottom edge. The
+partition routes on M1 to M6 and has its supply pins on M6.
+
+The partitions sit on the bottom edge of the top in lane order, with channels
+of 5 um (at most 10). The corridor's height follows from the lane buses that
+cross it, four 194-bit lane words at the arm's edge, on M2, M4 and M6. The die
+height is (partition height + corridor) / 0.55, the width is eight
+partitions, seven channels and the left margin, and the notch is 0.4 of the
+width by 0.45 of the height. The die is a six-vertex polygon in the database,
+and its abstract is L-shaped. The top routes signals up to M7 and uses M8 and
+M9 for power.
+
+The sizes follow from the first synthesis. The partition's cell area after
+the scan swap sets its core at 52% utilization and 2.5:1, which gives a core
+of 49.8 x 124.5 um and, with a margin of 1.08 um, an outline of 52.0 x
+126.8 um. Its 384 bus pins then have 0.13 um each along the bottom edge, and
+the 192 symbol pins the top edge less the controls in the middle. The
+corridor must carry 776 lane-word wires, and M2, M4 and M6 give about 32
+usable tracks per um of height together at half occupancy, so it is 27 um
+high. The top's sizes are then:
+
+============================ ======================================= ========
+size                         derivation                              um
+============================ ======================================= ========
+die height H                 (126.8 + 27.0 + 1.1) / 0.55             281.9
+die width W                  10.4 + 8 x 52.0 + 7 x 5.0               461.6
+notch                        0.40 W by 0.45 H                        184.6 x 126.8
+pattern SRAM band            one row of 42 um under the top edge     42.0
+============================ ======================================= ========
+
+The arm to the left of the notch is 0.6 W = 277 um wide and 0.45 H = 127 um
+high. It holds the twelve pattern SRAMs (16.7 x 42 um each) in six mirrored
+pairs along the top edge, with their pins facing 8 um channels, the capture
+and tap memories by the left edge, and about 33,000 cells of top logic.
+
+Power
+-----
+
+Rails are on M1 and M2 and straps on M5 and M6 in partitions and top alike.
+The top's mesh is on M8 and M9, fed from VDD and VSS bump landings on M9 at a
+50 um pitch for each rail over the L-shaped outline. M7 carries the top's
+signals and only the power vias. M6 and M8 both run horizontally, so the top's
+M8 straps lie on the partitions' M6 strap positions, one set of y values for
+all eight, and the via stacks run along their whole overlap. The static
+IR-drop limit of 3% is shared out as 0.5% in the partition and 2.5% at the
+top, because the twelve pattern SRAMs draw 36 mW in one 42 um band of the
+arm. SRAM power is 3.0 mW per ``fakeram_256x64``, 1.0 mW per
+``fakeregfile_128x64`` and 0.5 mW for the ``fakeram7_64x28``.
+
+Size
+----
+
+The plan's estimate of 18,000 cells for the top could not hold: its
+registers alone come to about 5,300, and the lane logic to about 11,600
+cells. The first synthesis, at the slow corner with the partitions as black
+boxes, gave these counts, which this document now carries:
+
+==================== ====== =========
+unit                 cells  registers
+==================== ====== =========
+``lane_src``, each   6,161  895
+``corridor``         2,364  802
+control units        4,347  1,009
+top, in all          29,461 5,380
+``ffe_half``, each   21,274 2,570
+==================== ====== =========
+
+The partition count is for eight taps, the largest allowed. Five to seven
+taps gave 16,810, 18,317 and 19,411 cells, so eight taps is the value nearest
+the planned 27,000. Scan, the clock tree and timing repair add to these
+figures in layout. The whole design comes to about 200,000 cells before
+layout, against the plan's 234,000.
+
+Targets
+-------
+
+======================================================= =========================================
+target                                                  measured by
+======================================================= =========================================
+setup at SS, 0.63 V, 100 C, 5% OCV, 0.903 ns, 27 ps     sign-off at each level, flat timing script
+hold at SS and FF, 8 ps                                 sign-off at each level, flat timing script
+insertion at most 595 ps, skew at most 100 ps           own script, flat
+SLVT at most 28% of cells                               own script, each level and total
+latency at most 11 cycles, equal on all partitions      testbench figures
+96 symbols per lane per cycle                           testbench figure
+static IR drop at most 3% per rail                      sign-off at each level, and their sum
+bus within +/-45 ps of its ``fwd_clk``, high time       sign-off port budgets, skew report
+45 to 55%, lane pair within 60 ps
+======================================================= =========================================

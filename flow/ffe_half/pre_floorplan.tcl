@@ -1,0 +1,20 @@
+source $::env(FLOW_COMMON)/scan.tcl
+
+# forwarded clock cells
+set_dont_touch [get_cells {u_fwd.u_fwd_icg.u_icg u_fwd.u_fwd_inv*}]
+
+# The core is sized from the area after the scan swap, so that the placed cells fill the
+# utilization that the configuration gives.
+set area 0
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set scan [[ord::get_db] findMaster $twin]
+        set added [expr {$added + ([$scan getWidth] - [$master getWidth]) * [$master getHeight]}]
+    }
+}
+set ::env(CORE_UTILIZATION) [expr {$::env(CORE_UTILIZATION) * double($area) / ($area + $added)}]
+puts "core utilization before the scan swap: $::env(CORE_UTILIZATION)"

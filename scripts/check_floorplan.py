@@ -1,0 +1,270 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import pathlib
+import re
+import sys
+
+TARGETS = {
+    "ffe_half": {
+        "utilization": (52.0, 1.0),
+        "placed_utilization": 60.0,
+        "aspect": (2.5, 0.05),
+        "chains": 4,
+        "top": ["core_clk", "core_srst_n", "sym_in", "tbl_we", "tbl_addr", "tbl_wdata", "tbl_commit",
+                "scan_en", "scan_in", "scan_out"],
+        "bottom": ["dac_data", "fwd_clk"],
+        "layers": ("M2", "M6"),
+        "supply_layer": "M6",
+    },
+}
+
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+
+
+def read_settings(path):
+    settings = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def read_cells(lefs):
+    cells = {}
+    for lef in lefs:
+        name = None
+        for line in pathlib.Path(lef).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+                cells[name] = {"size": (0.0, 0.0), "block": False}
+            elif name and words[:1] == ["SIZE"]:
+                cells[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["CLASS", "BLOCK"]:
+                cells[name]["block"] = True
+    return cells
+
+
+def sections(text):
+    found = {}
+    for name in ("PINS", "COMPONENTS", "NETS"):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+        found[name] = match.group(1) if match else ""
+    return found
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = pathlib.Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(v) for v in match.groups())
+        rows.append((x / units, y / units, (x + count * step) / units))
+    parts = sections(text)
+
+    components = {}
+    for entry in parts["COMPONENTS"].split(";"):
+        match = re.search(r"- (\S+) (\S+)", entry)
+        if not match:
+            continue
+        name, master = match.groups()
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if place:
+            components[unescape(name)] = (master, int(place.group(1)) / units, int(place.group(2)) / units, place.group(3))
+        else:
+            components[unescape(name)] = (master, None, None, None)
+
+    pins = {}
+    for entry in parts["PINS"].split(";"):
+        match = re.search(r"- (\S+) .*?\+ LAYER (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", entry, re.S)
+        if match:
+            name, layer, x, y = match.groups()
+            pins[name] = (layer, int(x) / units, int(y) / units)
+
+    nets = {}
+    for entry in parts["NETS"].split(";\n"):
+        match = re.match(r"\s*- (\S+)(.*)", entry, re.S)
+        if match:
+            ends = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+            nets[unescape(match.group(1))] = [(unescape(a), b) for a, b in ends]
+    return die, rows, components, pins, nets
+
+
+def bus_order(pins, bus):
+    bits = []
+    for name, place in pins.items():
+        match = re.fullmatch(rf"{bus}\[(\d+)\]", name)
+        if match:
+            bits.append((int(match.group(1)), place))
+    return [place for _, place in sorted(bits)]
+
+
+def check(args):
+    target = TARGETS[args.design]
+    settings = read_settings(args.settings)
+    platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+    cells = read_cells(sorted(platform.glob("asap7sc7p5t_28_*_1x_220121a.lef")))
+    die, rows, components, pins, nets = read_def(args.def_file)
+    failures = []
+
+    # settings of the flow
+    expected = {
+        "CORE_UTILIZATION": target["utilization"][0],
+        "CORE_ASPECT_RATIO": target["aspect"][0],
+        "SCAN_CHAINS": target["chains"],
+    }
+    for key, value in expected.items():
+        if float(settings.get(key, "nan")) != value:
+            failures.append(f"{key} is {settings.get(key)}, not {value}")
+    low, high = target["layers"]
+    if settings.get("MIN_ROUTING_LAYER") != low or settings.get("MAX_ROUTING_LAYER") != high:
+        failures.append(f"routing layers {settings.get('MIN_ROUTING_LAYER')}-{settings.get('MAX_ROUTING_LAYER')}, not {low}-{high}")
+
+    # core outline and utilization
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect, tolerance = target["aspect"]
+    if abs(height / width - aspect) > tolerance:
+        failures.append(f"core aspect {height / width:.3f}, not {aspect}")
+    def utilization(components):
+        area = 0.0
+        for master, *_ in components.values():
+            if not master.startswith(PHYSICAL) and not cells[master]["block"]:
+                w, h = cells[master]["size"]
+                area += w * h
+        return 100 * area / (width * height)
+
+    planned = utilization(read_def(args.floorplan)[2])
+    placed = utilization(components)
+    wanted, tolerance = target["utilization"]
+    if abs(planned - wanted) > tolerance:
+        failures.append(f"floorplan utilization {planned:.1f}%, not {wanted}% +/- {tolerance}")
+    if placed > target["placed_utilization"]:
+        failures.append(f"placed utilization {placed:.1f}%, over {target['placed_utilization']}%")
+
+    # keep-outs: every cell inside the core, macros upright
+    for name, (master, x, y, orient) in components.items():
+        w, h = cells[master]["size"]
+        if x is None:
+            failures.append(f"{name} is not placed")
+        elif x < core[0] - 1e-3 or y < core[1] - 1e-3 or x + w > core[2] + 1e-3 or y + h > core[3] + 1e-3:
+            failures.append(f"{name} lies outside the core")
+        if cells[master]["block"] and orient not in ("N", "S", "FN", "FS"):
+            failures.append(f"macro {name} is turned {orient}")
+
+    # pin sides and order
+    sides = {"top": die[3], "bottom": die[1]}
+    for side, buses in (("top", target["top"]), ("bottom", target["bottom"])):
+        for bus in buses:
+            places = [pins[bus]] if bus in pins else bus_order(pins, bus)
+            if not places:
+                failures.append(f"{bus} has no pins")
+            for layer, x, y in places:
+                if abs(y - sides[side]) > 0.5:
+                    failures.append(f"{bus} is not on the {side} edge")
+                    break
+    for bus in ("sym_in", "dac_data"):
+        xs = [x for _, x, _ in bus_order(pins, bus)]
+        if xs != sorted(xs):
+            failures.append(f"{bus} is not in bit order from left to right")
+    data = [x for _, x, _ in bus_order(pins, "dac_data")]
+    if "fwd_clk" in pins and data and not data[191] < pins["fwd_clk"][1] < data[192]:
+        failures.append("fwd_clk is not between samples 23 and 24")
+    if "core_clk" in pins and abs(pins["core_clk"][1] - (die[0] + die[2]) / 2) > 1.0:
+        failures.append("core_clk is not at the centre of the top edge")
+    for name, (layer, x, y) in pins.items():
+        if name in ("VDD", "VSS"):
+            if layer != target["supply_layer"]:
+                failures.append(f"{name} pins on {layer}, not {target['supply_layer']}")
+        elif int(layer[1:]) > int(high[1:]):
+            failures.append(f"{name} on {layer}, above {high}")
+
+    # scan chains, through the buffers and inverter pairs that the flow put on them
+    repeater_input = {}
+    for net, ends in nets.items():
+        for inst, pin in ends:
+            if pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV")):
+                repeater_input[inst] = net
+    source = {}
+    for net, ends in nets.items():
+        for inst, pin in ends:
+            if pin == "Y" and inst in repeater_input:
+                source[net] = (repeater_input[inst], components[inst][0].startswith("INV"))
+
+    def root(net):
+        inverted = False
+        while net in source:
+            net, flip = source[net]
+            inverted ^= flip
+        return f"~{net}" if inverted else net
+
+    si_net = {}
+    se_net = {}
+    qn_net = {}
+    for net, ends in nets.items():
+        for inst, pin in ends:
+            if pin == "SI":
+                si_net[inst] = root(net)
+            elif pin == "SE":
+                se_net[inst] = root(net)
+            elif pin == "QN":
+                qn_net[inst] = net
+    scan = [name for name, (master, *_) in components.items() if master.startswith("SDFH")]
+    plain = [name for name, (master, *_) in components.items() if master.startswith(("DFFH", "DFFL"))]
+    if plain:
+        failures.append(f"{len(plain)} flops without scan, such as {plain[0]}")
+    if any(se_net.get(name) != "scan_en" for name in scan):
+        failures.append("scan enable pins not all on scan_en")
+    readers = {}
+    for inst, net in si_net.items():
+        readers.setdefault(net, []).append(inst)
+    ends_at = {}
+    for net, ends in nets.items():
+        for inst, pin in ends:
+            if inst == "PIN":
+                ends_at.setdefault(root(net), []).append(pin)
+    seen = set()
+    lengths = []
+    for chain in range(target["chains"]):
+        net = f"scan_in[{chain}]"
+        length = 0
+        while True:
+            following = [inst for inst in readers.get(net, []) if inst not in seen]
+            if len(following) != 1:
+                break
+            seen.add(following[0])
+            length += 1
+            net = qn_net.get(following[0])
+        if f"scan_out[{chain}]" not in ends_at.get(net, []):
+            failures.append(f"chain {chain} does not end at scan_out[{chain}]")
+        lengths.append(length)
+    if len(seen) != len(scan):
+        failures.append(f"{len(scan) - len(seen)} scan flops on no chain")
+    if lengths and max(lengths) - min(lengths) > 1:
+        failures.append(f"chain lengths {lengths} are not balanced")
+
+    print(f"{args.design}: core {width:.2f} x {height:.2f} um, aspect {height / width:.3f}, "
+          f"utilization {planned:.1f}% planned and {placed:.1f}% placed, {len(scan)} scan flops in chains of {lengths}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--design", required=True, choices=sorted(TARGETS))
+    return check(parser.parse_args())
+
+
+if __name__ == "__main__":
+    sys.exit(main())

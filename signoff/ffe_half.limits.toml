@@ -1,0 +1,44 @@
+kind = "block"
+kit = "asap7"
+cells = 54000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 0.9
+
+[[timing.clock]]
+name = "fwd_clk*"
+modes = ["func"]
+period_ns = 0.903
+uncertainty_ns = [0.0, 0.0]
+
+[[timing.clock]]
+name = "fwd_clk*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.0, 0.0]
+optional = true
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.903
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.903
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]

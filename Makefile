@@ -1,0 +1,143 @@
+THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+-include flow/txffe/txffe.mk
+-include flow/checks.mk
+
+.DEFAULT_GOAL := ci
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: ci model-check bench early floorplan placement equiv picture clean final views signoff signoff-ffe_half scan-ffe_half
+
+# libraries and cells
+VTS := LVT RVT SLVT
+SLOW_LIBS := $(filter-out %FAKE.lib,$(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*)))
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# synthesis
+build/%/synth.v: designs/%.json constraints/%.sdc tools/synth.tcl $$(call rtl_files,$$*)
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)/stages
+	DESIGN=$* SYNTH_DIR=$(@D) SDC_FILE=constraints/$*.sdc \
+	RTL_FILES="$(call rtl_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS_$*)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack)" $(@D)/synth_results.txt
+
+# floorplan and global placement, in the stock flow with this project's hooks
+orfs_dir = build/$(1)/orfs
+results_dir = $(call orfs_dir,$(1))/results/asap7/$(1)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(call orfs_dir,$(1)) \
+	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	-o $(CURDIR)/$(call results_dir,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results_dir,$(1))/1_2_yosys.sdc
+
+build/%/placed.def: build/%/synth.v constraints/%.sdc flow/%/config.mk $$(wildcard flow/$$*/*.tcl) flow/common/scan.tcl flow/common/checks.tcl flow/common/write_views.tcl
+	rm -rf $(call orfs_dir,$*)
+	mkdir -p $(call results_dir,$*)
+	cp build/$*/synth.v $(call results_dir,$*)/1_2_yosys.v
+	cp constraints/$*.sdc $(call results_dir,$*)/1_2_yosys.sdc
+	$(call ORFS,$*) $(CURDIR)/$(call results_dir,$*)/3_3_place_gp.odb
+	python3 scripts/check_flow_log.py $(call orfs_dir,$*)/logs/asap7/$*/base
+	ODB=$(call results_dir,$*)/2_floorplan.odb DEF=build/$*/floorplan.def $(ROUTER) flow/common/write_views.tcl
+	ODB=$(call results_dir,$*)/3_3_place_gp.odb DEF=$@.tmp NETLIST=build/$*/placed.v $(ROUTER) flow/common/write_views.tcl
+	mv $@.tmp $@
+
+# clock tree, routing, fill and the final database, from the placement on
+late_stages = $(addprefix $(CURDIR)/$(call results_dir,$(1))/,4_* 5_* 6_*)
+
+build/%/final.def: build/%/placed.def flow/%/pre_cts.tcl flow/%/post_cts.tcl
+	rm -f $(call late_stages,$*)
+	$(call ORFS,$*) $(CURDIR)/$(call results_dir,$*)/6_final.gds
+	cp $(call results_dir,$*)/6_final.gds build/$*/final.gds
+	cp $(call results_dir,$*)/6_final.def $@
+
+build/%/final.gds: build/%/final.def
+	test -f $@
+
+# timing views of the partition, one corner a session, and its abstract
+VIEW_DIR := build/ffe_half/views
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+view_libs = $(filter-out %FAKE.lib %_250407.lib.gz,$(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*)))
+VIEWS := $(VIEW_DIR)/ffe_half.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ffe_half_$(word 1,$(subst :, ,$(corner))).lib)
+
+$(VIEW_DIR)/view.sdc: constraints/ffe_half.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(VIEW_DIR)/ffe_half.lef: build/ffe_half/final.def flow/common/abstract.tcl
+	ODB=$(call results_dir,ffe_half)/6_final.odb LEF=$@ $(ROUTER) flow/common/abstract.tcl > $(@D)/abstract.log 2>&1 \
+		|| (tail -20 $(@D)/abstract.log; exit 1)
+
+$(VIEW_DIR)/ffe_half_%.lib: build/ffe_half/final.def $(VIEW_DIR)/view.sdc flow/common/timing_view.tcl
+	ODB=$(call results_dir,ffe_half)/6_final.odb SPEF=$(call results_dir,ffe_half)/6_final.spef SDC=$(VIEW_DIR)/view.sdc \
+	LIBS="$(call view_libs,$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS))))" LIBRARY=$@ VIEW=ffe_half_$* \
+	$(ROUTER) flow/common/timing_view.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+
+build/%/placed_timing.rpt: build/%/placed.def
+	ODB=$(call results_dir,$*)/3_3_place_gp.odb SDC=constraints/$*.sdc LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
+	REPORT=$@.tmp $(ROUTER) flow/common/report_timing.tcl
+	mv $@.tmp $@
+
+# own checks of the placed design
+build/%/floorplan.ok: build/%/placed.def scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --floorplan build/$*/floorplan.def --def build/$*/placed.def --settings flow/$*/config.mk --design $*
+	touch $@
+
+build/%/equiv.ok: build/%/placed.def tools/equiv.sh
+	DESIGN=$* RTL_FILES="$(call rtl_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
+	THREADS=$(THREADS) $(EQUIVALENCE) build/$*/placed.v build/$*/stages build/$*/equiv
+	touch $@
+
+doc/%_placement.png: build/%/placed.def flow/common/picture.tcl
+	LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" DEF=$< PNG=$@.tmp.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
+	magick $@.tmp.png -colors 16 $@
+	rm $@.tmp.png
+
+final: build/ffe_half/final.gds
+views: $(VIEWS)
+floorplan: build/ffe_half/floorplan.ok
+placement: build/ffe_half/placed_timing.rpt
+equiv: build/ffe_half/equiv.ok
+picture: doc/ffe_half_placement.png
+
+# sign-off in CI
+# Both levels run the same top testbench, so it is built and run once, at the top.
+# the bench builds take about 1 GB each; six at once leave room for the rest
+SIGNOFF_JOBS ?= 6
+
+bench:
+	signoff run signoff/ffe_half.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/txffe.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+
+early: build/ffe_half/placed.def build/txffe/synth.v
+	signoff run signoff/ffe_half.toml --early build/ffe_half/placed.def
+	signoff run signoff/txffe.toml --early build/txffe/synth.v
+
+# reference model and the vectors it writes
+model-check:
+	python3 -m pytest -q model
+	rm -rf build/cases
+	python3 model/gen_cases.py build/cases
+	diff -r build/cases tests/cases
+
+ci: model-check bench floorplan equiv early
+
+# full sign-off, partition first; the top's include names its own targets in SIGNOFF_TOP
+# (make -k signoff goes on past a level that fails)
+signoff: signoff-ffe_half scan-ffe_half $$(SIGNOFF_TOP)
+
+signoff-ffe_half: build/ffe_half/final.gds $(VIEWS)
+	signoff run signoff/ffe_half.toml -j 4
+
+scan-ffe_half: signoff-ffe_half $(CHECKS_DIR)/scan/ffe_half.ok
+
+clean:
+	rm -rf build/ffe_half build/txffe build/signoff

@@ -1,0 +1,17 @@
+name,figure,value
+ffe_half,bench_latency_cycles,8
+ffe_half,bench_latency_spread_cycles,0
+ffe_half,bench_symbols_per_cycle,96
+ffe_half,cell_area_um2,3669.71
+ffe_half,core_area_um2,6203.83
+ffe_half,die_area_um2,6595.4
+ffe_half,excepted_endpoints,768
+ffe_half,exceptions,3
+ffe_half,hold_slack_ns,0.008934
+ffe_half,multicycles,-1
+ffe_half,period_ns,0.903
+ffe_half,power_mw,8.80554
+ffe_half,setup_slack_ns,0.012369
+ffe_half,synth_cells,20326
+ffe_half,timed_endpoints,11148
+ffe_half,wire_length_um,250703

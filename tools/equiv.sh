@@ -1,5 +1,6 @@
 #!/bin/sh
-# usage: tools/equiv.sh NETLIST STAGES WORK, with DESIGN, RTL_FILES, BLACKBOXES, LIBS and THREADS set
+# usage: tools/equiv.sh NETLIST STAGES WORK, with DESIGN, RTL_FILES, BLACKBOXES, LIBS and THREADS set,
+# and CLOCKS where the design has more clocks than core_clk
 set -eu
 netlist=$1
 stages=$2
@@ -22,13 +23,29 @@ python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re
 import sys
 text = open(sys.argv[1]).read()
-text = re.sub(r"\n\s*scan_out,", "", text, count=1)
+header = re.search(r"\bmodule\s+\S+\s*\((.*?)\);", text, re.S)
+ports = [p.strip() for p in header.group(1).split(",")]
+if "scan_out" not in ports:
+    sys.exit("no scan_out in the netlist's header")
+ports.remove("scan_out")
+text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
 text = re.sub(r"\boutput (\[\d+:0\] )?scan_out;", r"wire \1scan_out;", text, count=1)
 open(sys.argv[2], "w").write(text)
 PY
 cp -r "$stages" "$work/in/stages"
 
 libraries=""
+# With several clocks the checker compares each register's function only: glitches and crossings
+# between the clocks are left to sign-off's own checks.
+clocks=""
+for clock in ${CLOCKS:-core_clk}; do
+    clocks="$clocks'$clock', "
+done
+clocks=${clocks%, }
+control_rule=""
+if [ "$(echo ${CLOCKS:-core_clk} | wc -w)" -gt 1 ]; then
+    control_rule="control_rule: off"
+fi
 for lib in $LIBS; do
     libraries="$libraries'$lib', "
 done
@@ -42,7 +59,8 @@ liberty_files: [${libraries%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['core_clk']
+clock: [$clocks]
+$control_rule
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $THREADS

@@ -93,7 +93,7 @@ build/%/floorplan.ok: build/%/placed.def scripts/check_floorplan.py
 
 build/%/equiv.ok: build/%/placed.def tools/equiv.sh
 	DESIGN=$* RTL_FILES="$(call rtl_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
-	THREADS=$(THREADS) $(EQUIVALENCE) build/$*/placed.v build/$*/stages build/$*/equiv
+	CLOCKS="$(or $(EQUIV_CLOCKS_$*),core_clk)" THREADS=$(THREADS) $(EQUIVALENCE) build/$*/placed.v build/$*/stages build/$*/equiv
 	touch $@
 
 doc/%_placement.png: build/%/placed.def flow/common/picture.tcl

@@ -5,6 +5,7 @@ PARTITION_FILES := $(PARTITION_VIEWS)/ffe_half.lef $(PARTITION_VIEWS)/ffe_half_s
 TOP_SRAMS := fakeram_256x64 fakeregfile_128x64 fakeram7_64x28
 
 BLACKBOXES_txffe := ffe_half
+EQUIV_CLOCKS_txffe := core_clk cap_clk reg_clk
 MACRO_LIBS_txffe := $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 MACRO_LEFS_txffe := $(foreach ram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(PARTITION_VIEWS)/ffe_half.lef
 

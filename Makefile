@@ -73,10 +73,12 @@ $(VIEW_DIR)/view.sdc: constraints/ffe_half.sdc
 	grep -v set_driving_cell $< > $@
 
 $(VIEW_DIR)/ffe_half.lef: build/ffe_half/final.def flow/common/abstract.tcl
+	mkdir -p $(@D)
 	ODB=$(call results_dir,ffe_half)/6_final.odb LEF=$@ $(ROUTER) flow/common/abstract.tcl > $(@D)/abstract.log 2>&1 \
 		|| (tail -20 $(@D)/abstract.log; exit 1)
 
 $(VIEW_DIR)/ffe_half_%.lib: build/ffe_half/final.def $(VIEW_DIR)/view.sdc flow/common/timing_view.tcl
+	mkdir -p $(@D)
 	ODB=$(call results_dir,ffe_half)/6_final.odb SPEF=$(call results_dir,ffe_half)/6_final.spef SDC=$(VIEW_DIR)/view.sdc \
 	LIBS="$(call view_libs,$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS))))" LIBRARY=$@ VIEW=ffe_half_$* \
 	$(ROUTER) flow/common/timing_view.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)

@@ -470,10 +470,16 @@ Power
 
 Rails are on M1 and M2 and straps on M5 and M6 in partitions and top alike.
 The top's mesh is on M8 and M9, fed from VDD and VSS bump landings on M9 at a
-50 um pitch for each rail over the L-shaped outline. M7 carries the top's
-signals and only the power vias. M6 and M8 both run horizontally, so the top's
-M8 straps lie on the partitions' M6 strap positions, one set of y values for
-all eight, and the via stacks run along their whole overlap. The static
+50 um pitch for each rail over the L-shaped outline. M6 and M8 both run
+horizontally, so the top's M8 straps lie on the partitions' M6 strap
+positions, one set of y values for all eight. M7 carries the top's signals
+and narrow vertical power straps, 0.544 um wide at a pitch of 9.504 um (a
+sixth of the partition pitch), which join M6 to M8: a via stack along the
+whole M6 to M8 overlap would leave an M7 bar wider than the 0.64 um that M7
+allows across. M8 stops 1 um short of the notch floor, since wide M8 needs
+1 um of spacing and the router counts the notch as metal, and the
+``core_clk`` pin on M5 ends 0.1 um below the notch floor, since a pin that
+touches the notch's edge is a short. The static
 IR-drop limit of 3% is shared out as 0.5% in the partition and 2.5% at the
 top, because the twelve pattern SRAMs draw 36 mW in one 42 um band of the
 arm. SRAM power is 3.0 mW per ``fakeram_256x64``, 1.0 mW per

@@ -51,7 +51,8 @@ for {set bus 0} {$bus < 8} {incr bus} {
 }
 
 # lane pairs
-# The clock path of each port is traced back to core_clk through the clock pins of its cells.
+# The clock path of each port is traced back to core_clk through the clock pins of its cells and
+# across the partition's boundary.
 # The two paths of a lane are compared past their last common pin, with the 5% derates only there.
 proc clock_path {port} {
     set path {}
@@ -64,6 +65,13 @@ proc clock_path {port} {
             }
         }
         if {$driver eq ""} {
+            # A net that enters a partition is named after the partition's port: continue on the
+            # net that drives that hierarchical pin, so that the trace reaches the top's tree.
+            set boundary [get_pins -quiet [get_full_name $net]]
+            if {$boundary ne "" && [get_property $boundary is_hierarchical]} {
+                set net [get_nets -of_objects $boundary]
+                continue
+            }
             break
         }
         set path [linsert $path 0 [get_full_name $driver]]

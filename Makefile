@@ -116,8 +116,8 @@ picture: doc/ffe_half_placement.png
 SIGNOFF_JOBS ?= 6
 
 bench:
-	signoff run signoff/ffe_half.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
-	signoff run signoff/txffe.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/ffe_half.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/txffe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 early: build/ffe_half/placed.def build/txffe/synth.v
 	signoff run signoff/ffe_half.toml --early build/ffe_half/placed.def

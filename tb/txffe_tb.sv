@@ -1582,13 +1582,25 @@ module txffe_tb;
     end
   endtask
 
-  // short run for a four-state simulator
+  // short run for a four-state simulator: from the release of the last reset on, through the
+  // bring-up, the table loads and a running lane, no control output may be unknown
+  bit xcheck_watch;
+
   task automatic test_xcheck();
+    xcheck_watch = 1;
+    fork
+      begin
+        wait (core_rst_n === 1'b1 && cap_rst_n === 1'b1 && reg_rst_n === 1'b1);
+        while (xcheck_watch) begin
+          @(negedge core_clk);
+          if ($isunknown(reg_ack) || $isunknown(reg_rdata) || $isunknown(fwd_clk) || $isunknown(scan_out))
+            fail("control output unknown after reset");
+        end
+      end
+    join_none
     bring_up();
     for (int i = 0; i < 40; i++) begin
       @(negedge core_clk);
-      if ($isunknown(reg_ack) || $isunknown(reg_rdata) || $isunknown(fwd_clk) || $isunknown(scan_out))
-        fail("control output unknown after reset");
       if ($isunknown(dac))
         fail("dac bus unknown after reset");
     end
@@ -1596,6 +1608,7 @@ module txffe_tb;
     configure_lane(0, lane_cfg(5, 1, 1, 1, 1, 0), 31'h1);
     start_lanes(4'h1);
     wait_core(50);
+    xcheck_watch = 0;
   endtask
 
   // run

@@ -20,7 +20,7 @@ FORCE:
 
 checks: $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS_DIR)/flat/$(session).ok) \
 	$(CHECKS_DIR)/skew_report.txt $(CHECKS_DIR)/vt_share.ok $(CHECKS_DIR)/ir_sum.ok \
-	$(CHECKS_DIR)/scan/ffe_half.ok $(CHECKS_DIR)/scan/txffe.ok
+	$(CHECKS_DIR)/scan/ffe_half.ok $(CHECKS_DIR)/scan/txffe.ok $(CHECKS_DIR)/xcheck.ok
 
 # flat timing, with the clock tree and the forwarded buses in the func sessions
 flat_session = MODE=$(word 1,$(subst _, ,$(2))) CORNER=$(word 2,$(subst _, ,$(2))) OUT_DIR=$(3) SDC=constraints/txffe.sdc \
@@ -75,8 +75,8 @@ expect_failure = ( $(1) ) > $(2) 2>&1; status=$$?; grep -E "^(FAIL|flat|clock_tr
 	for pattern in $(3); do grep -qE "$$pattern" $(2) || status=0; done; \
 	if [ $$status -eq 0 ]; then echo "no failure on the bad input, see $(2)"; exit 1; fi
 
-.PHONY: fault-flat fault-vt-share fault-ir-sum fault-scan-shift
-check-faults: fault-flat fault-vt-share fault-ir-sum fault-scan-shift
+.PHONY: fault-flat fault-vt-share fault-ir-sum fault-scan-shift fault-xcheck
+check-faults: fault-flat fault-vt-share fault-ir-sum fault-scan-shift fault-xcheck
 
 # every resistance and capacitance of the partition twenty times over
 fault-flat:
@@ -100,3 +100,24 @@ fault-scan-shift:
 	mkdir -p $(FAULTS_DIR)/scan
 	sed -E "0,/\.SI\([^)]*\)/s//.SI(1'b0)/" $(call level_netlist,ffe_half) > $(FAULTS_DIR)/scan/ffe_half_cut.v
 	$(call expect_failure,$(call scan_shift,ffe_half,$(FAULTS_DIR)/scan/ffe_half_cut.v,$(FAULTS_DIR)/scan/ffe_half),$(FAULTS_DIR)/scan.log,^SCAN.FAIL)
+
+# four-state run: no control output unknown after reset
+xcheck_run = $(SIMULATE) -f $(1) --top txffe_tb +test=xcheck > $(2) 2>&1; \
+	status=$$?; grep -E "(ERROR|BENCH)" $(2) || tail -20 $(2); \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(2); then echo "FAIL xcheck: see $(2)"; exit 1; fi
+
+.PHONY: xcheck fault-xcheck
+xcheck: $(CHECKS_DIR)/xcheck.ok
+$(CHECKS_DIR)/xcheck.ok: FORCE
+	rm -f $@
+	mkdir -p $(@D)
+	$(call xcheck_run,tb/files.f,$(CHECKS_DIR)/xcheck.log)
+	touch $@
+
+# the register front end's read data register without its reset
+fault-xcheck:
+	mkdir -p $(FAULTS_DIR)/xcheck
+	sed -E '/if \(!reg_srst_n\) begin/,/end else/{/rdata_out <= .0;/d}' rtl/reg_if.sv > $(FAULTS_DIR)/xcheck/reg_if.sv
+	! cmp -s rtl/reg_if.sv $(FAULTS_DIR)/xcheck/reg_if.sv
+	sed 's|^rtl/reg_if.sv$$|$(FAULTS_DIR)/xcheck/reg_if.sv|' tb/files.f > $(FAULTS_DIR)/xcheck/files.f
+	$(call expect_failure,$(call xcheck_run,$(FAULTS_DIR)/xcheck/files.f,$(FAULTS_DIR)/xcheck/sim.log),$(FAULTS_DIR)/xcheck.log,^FAIL.xcheck unknown.after.reset)

@@ -103,12 +103,20 @@ doc/%_placement.png: build/%/placed.def flow/common/picture.tcl
 	magick $@.tmp.png -colors 16 $@
 	rm $@.tmp.png
 
+# routed layouts, with the partition's cells hidden inside its abstract at the top
+doc/%_layout.png: build/%/final.def flow/common/picture.tcl
+	LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" DEF=$< PNG=$@.tmp.png WIDTH=$(PICTURE_WIDTH_$*) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
+	magick $@.tmp.png -colors 32 $@
+	rm $@.tmp.png
+PICTURE_WIDTH_ffe_half := 300
+PICTURE_WIDTH_txffe := 900
+
 final: build/ffe_half/final.gds
 views: $(VIEWS)
 floorplan: build/ffe_half/floorplan.ok
 placement: build/ffe_half/placed_timing.rpt
 equiv: build/ffe_half/equiv.ok
-picture: doc/ffe_half_placement.png
+picture: doc/ffe_half_placement.png doc/ffe_half_layout.png doc/txffe_layout.png
 
 # sign-off in CI
 # Both levels run the same top testbench, so it is built and run once, at the top.

@@ -21,14 +21,22 @@ build/txffe/txffe.lef: build/txffe/final.def flow/txffe/abstract.tcl
 build/txffe/power_sources.toml: build/txffe/placed.def
 	test -f $@
 
-.PHONY: top-placement top-final signoff-txffe scan-txffe
+.PHONY: top-placement top-final top-equiv signoff-txffe scan-txffe own-checks
 top-placement: build/txffe/placed_timing.rpt
 top-final: build/txffe/final.gds build/txffe/txffe.lef build/txffe/power_sources.toml
 
-SIGNOFF_TOP := signoff-txffe scan-txffe
+SIGNOFF_TOP := signoff-txffe scan-txffe own-checks
 
 signoff-txffe: signoff-ffe_half top-final
 	signoff run signoff/txffe.toml -j 4
 
 scan-txffe: signoff-txffe
 	$(MAKE) $(CHECKS_DIR)/scan/txffe.ok
+
+# the project's own checks across both levels, each also run once on its bad input
+# (-k, so that one miss does not hide the others)
+own-checks: signoff-txffe
+	$(MAKE) -k checks check-faults
+
+# equivalence of the top's placed netlist with its RTL
+top-equiv: build/txffe/equiv.ok

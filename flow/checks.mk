@@ -121,3 +121,11 @@ fault-xcheck:
 	! cmp -s rtl/reg_if.sv $(FAULTS_DIR)/xcheck/reg_if.sv
 	sed 's|^rtl/reg_if.sv$$|$(FAULTS_DIR)/xcheck/reg_if.sv|' tb/files.f > $(FAULTS_DIR)/xcheck/files.f
 	$(call expect_failure,$(call xcheck_run,$(FAULTS_DIR)/xcheck/files.f,$(FAULTS_DIR)/xcheck/sim.log),$(FAULTS_DIR)/xcheck.log,^FAIL.xcheck unknown.after.reset)
+
+# short excerpts of the last sign-off reports, for the records (RUN_COMMIT names the run's commit)
+.PHONY: excerpts
+excerpts: runs/signoff_ffe_half.txt runs/signoff_txffe.txt
+runs/signoff_%.txt: FORCE
+	test -n "$(RUN_COMMIT)"
+	python3 scripts/report_excerpt.py $(call level_report,$*) $(RUN_COMMIT) > $@.tmp
+	mv $@.tmp $@

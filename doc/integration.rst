@@ -44,6 +44,16 @@ where the specification gives none, because the sign-off check takes an
 uncertainty of 0 as missing. This makes the window 1 ps narrower on each
 side.
 
+The multicycle paths on the buses (0 for setup, -1 for hold, in both levels'
+constraints) are the only multicycle paths. The only false path inside one
+clock is the partition's bus in the layout flow's own mode, which leaves the
+bus to the sign-off modes, where it is timed. The multicycle paths hold because ``fwd_clkN`` rises on the same
+``core_clk`` edge that launches its bus: the testbench asserts in every
+``core_clk`` phase of every run, once the clocks run, that each ``fwd_clkN``
+is high in the high phase and low in the low phase of ``core_clk``
+(``txffe_tb``, the forwarded clock check), and it compares every sample of
+the bus with the model on that edge.
+
 Resets and clocks
 -----------------
 

@@ -49,8 +49,9 @@ constraints) are the only multicycle paths. The only false path inside one
 clock is the partition's bus in the layout flow's own mode, which leaves the
 bus to the sign-off modes, where it is timed. The multicycle paths hold because ``fwd_clkN`` rises on the same
 ``core_clk`` edge that launches its bus: the testbench asserts in every
-``core_clk`` phase of every run, once the clocks run, that each ``fwd_clkN``
-is high in the high phase and low in the low phase of ``core_clk``
+``core_clk`` phase of every run, from the bring-up on and outside the cycles
+around a core reset, that each ``fwd_clkN`` is high in the high phase and
+low in the low phase of ``core_clk``
 (``txffe_tb``, the forwarded clock check), and it compares every sample of
 the bus with the model on that edge.
 

@@ -68,10 +68,14 @@ forwarded clock runs.
 Power
 -----
 
-VDD and VSS are fed from bump landings on M9 at a 50 um pitch for each rail.
+VDD and VSS are fed from bump landings on M9 at a 50 um pitch for each rail,
+placed as the specification gives them (the landings are listed in
+``signoff/txffe_power.toml``, written by the flow).
 The top's own drop is budgeted at 2.5% and each partition's at 0.5%. The SRAMs
 are budgeted at 3.0 mW per ``fakeram_256x64``, 1.0 mW per ``fakeregfile_128x64``
-and 0.5 mW for the ``fakeram7_64x28``. These SRAMs have a typical timing view
+and 0.5 mW for the ``fakeram7_64x28``; sign-off's power analysis of the
+testbench workload reads 3.1, 3.8 and 3.1 mW from their Liberty views, and
+the drop is judged at those figures. These SRAMs have a typical timing view
 only, so every figure that rests on them is an estimate.
 
 Scan

@@ -470,7 +470,13 @@ Power
 
 Rails are on M1 and M2 and straps on M5 and M6 in partitions and top alike.
 The top's mesh is on M8 and M9, fed from VDD and VSS bump landings on M9 at a
-50 um pitch for each rail over the L-shaped outline. M6 and M8 both run
+50 um pitch for each rail over the L-shaped outline. The two rails' arrays
+interleave at half a pitch in x and y, and the interleaved array is centred
+on the arm's width and the die's height: VSS has the outer columns, by the
+capture and tap memories on the left edge and the last pattern memory at the
+arm's right end, and VDD the outer rows, one of them over the pattern memory
+band. An array started 25 um from the corner left the band and the arm's
+right end 35 um from the nearest bump of one rail, with 3.2% of drop. M6 and M8 both run
 horizontally, so the top's M8 straps lie on the partitions' M6 strap
 positions, one set of y values for all eight. M7 carries the top's signals
 and narrow vertical power straps, 0.544 um wide at a pitch of 9.504 um (a

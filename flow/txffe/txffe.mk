@@ -17,9 +17,13 @@ build/txffe/txffe.lef: build/txffe/final.def flow/txffe/abstract.tcl
 	ODB=$(call results_dir,txffe)/6_final.odb LEF=$@ $(ROUTER) flow/txffe/abstract.tcl > $(@D)/abstract.log 2>&1 \
 		|| (tail -20 $(@D)/abstract.log; exit 1)
 
-# bump feed points for sign-off, written with the power grid
+# bump feed points for sign-off, written with the power grid, and the committed copy that
+# the sign-off configuration includes
 build/txffe/power_sources.toml: build/txffe/placed.def
 	test -f $@
+
+signoff/txffe_power.toml: build/txffe/power_sources.toml
+	(echo "# written by flow/txffe/bump_sources.tcl with the top's power grid (build/txffe/power_sources.toml)"; cat $<) > $@
 
 .PHONY: top-placement top-final top-equiv signoff-txffe scan-txffe own-checks
 top-placement: build/txffe/placed_timing.rpt
@@ -27,7 +31,7 @@ top-final: build/txffe/final.gds build/txffe/txffe.lef build/txffe/power_sources
 
 SIGNOFF_TOP := signoff-txffe scan-txffe own-checks
 
-signoff-txffe: signoff-ffe_half top-final
+signoff-txffe: signoff-ffe_half top-final signoff/txffe_power.toml
 	signoff run signoff/txffe.toml -j 4
 
 scan-txffe: signoff-txffe

@@ -408,7 +408,7 @@ A reset of one domain alone does this to the others:
   This relies on the core finishing the interrupted access within the
   minimum reset: at 100 MHz, 8 ``reg_clk`` cycles are about 88 ``core_clk``
   cycles, and the longest access, which waits for the tap memory or for the
-  adapter's capture read, takes a few tens. With ``reg_clk`` far faster, or an
+  adapter's capture read, takes a few tens by a reading of the RTL. With ``reg_clk`` far faster, or an
   access held longer, a request raised just after the reset could take the
   interrupted access's acknowledge and read data, and not be carried out.
   This case was found by reading the RTL and is not tested.

@@ -83,6 +83,7 @@
       "+test=resets",
       "+test=handshake +reg_ns=2.5 +cap_ns=1.5",
       "+test=minreset +seed=2 +verilator+rand+reset+2",
+      "+test=frontreset +reg_ns=0.5",
       "+test=xcheck"
     ],
     "timescale": "1ns/1fs"

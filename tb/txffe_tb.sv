@@ -1410,6 +1410,109 @@ module txffe_tb;
     expect_errors(0, "resets in traffic");
   endtask
 
+  // reg_rst_n alone while a tap write waits for the memory
+  int accept_lead;
+
+  // the release falls on a falling reg_clk edge, so the count of edges to the first request taken is exact
+  task automatic find_accept_lead();
+    logic [31:0] rdata;
+    bit acked;
+    int k;
+    accept_lead = 0;
+    for (int lead = 1; lead <= 8 && accept_lead == 0; lead++) begin
+      @(negedge reg_clk);
+      reg_rst_n = 0;
+      wait_reg(8);
+      @(negedge reg_clk);
+      reg_rst_n = 1;
+      repeat (lead) @(negedge reg_clk);
+      reg_we = 0;
+      reg_addr = A_ID;
+      reg_wdata = '1;
+      reg_req = 1;
+      finish(rdata, acked, k, 24);
+      if (acked && rdata !== 32'h5458_4645)
+        fail($sformatf("ID read %0d reg_clk cycles after reg_rst_n gives %h", lead, rdata));
+      if (acked)
+        accept_lead = lead;
+      wait_reg(4);
+    end
+    if (accept_lead == 0)
+      fail("no request taken within 8 reg_clk cycles of the release of reg_rst_n");
+    $display("requests taken from reg_clk cycle %0d after the release of reg_rst_n", accept_lead);
+  endtask
+
+  // The builder reads lane 1 in a burst of 16 cycles from 67 core cycles after the load request's C3. A write
+  // raised 64 cycles after that C3 reaches the core as the burst starts, and reg_rst_n is asserted delay falling
+  // reg_clk edges after its R0.
+  task automatic tap_write_cut_by_reg_reset(input int index, input int delay, output bit landed);
+    logic [27:0] value;
+    logic [31:0] rdata;
+    bit acked;
+    value = taps[index] ^ 28'($urandom_range(28'hFFF_FFFF, 1));
+
+    write(A_TBL_CTRL, 32'hF);
+    while (board.cycle < last_c3 + 64)
+      @(posedge core_clk);
+    @(negedge reg_clk);
+    raise(1, A_TAP + 14'(index), {4'b0, value});
+
+    repeat (delay) @(negedge reg_clk);
+    reg_rst_n = 0;
+    reg_req = 0;
+    // the front end's synchronous reset acts on the third reg_clk edge
+    for (int i = 1; i <= 8; i++) begin
+      @(negedge reg_clk);
+      if (i >= 3 && reg_ack)
+        fail($sformatf("reg_ack while reg_rst_n is asserted (delay %0d, cycle %0d)", delay, i));
+    end
+    reg_rst_n = 1;
+    repeat (accept_lead - 1) begin
+      @(negedge reg_clk);
+      if (reg_ack)
+        fail($sformatf("reg_ack for a tap write cut by reg_rst_n (delay %0d)", delay));
+    end
+
+    // The read carries data that differs from the write's in every bit. Its acknowledge has no exact count,
+    // because the front end first waits for the core's acknowledge level to fall.
+    check_ack_timing = 0;
+    transfer(0, A_ID, ~{4'b0, value}, rdata, acked);
+    check_ack_timing = 1;
+    if (!acked)
+      fail($sformatf("ID read after a tap write cut by reg_rst_n got no acknowledge (delay %0d)", delay));
+    else if (rdata !== 32'h5458_4645)
+      fail($sformatf("ID read after a tap write cut by reg_rst_n gives %h (delay %0d)", rdata, delay));
+
+    read(A_TAP + 14'(index), rdata);
+    landed = rdata === {4'b0, value};
+    if (!landed && rdata !== {4'b0, taps[index]})
+      fail($sformatf("tap word %0d is %h after a write cut by reg_rst_n, neither %h nor %h (delay %0d)", index,
+                     rdata, taps[index], value, delay));
+    taps[index] = rdata[27:0];
+    wait_tables_idle();
+  endtask
+
+  task automatic test_frontreset();
+    int delays[4] = '{6, 10, 14, 18};
+    int landed;
+    bit written;
+    bring_up();
+    for (int i = 0; i < 64; i++)
+      write_tap(i, 28'($urandom));
+    find_accept_lead();
+
+    // one case a lane, with the reset later in the wait each time
+    landed = 0;
+    foreach (delays[i]) begin
+      tap_write_cut_by_reg_reset(16 * i + $urandom_range(15), delays[i], written);
+      landed += written;
+    end
+    $display("tap writes cut by reg_rst_n: %0d of %0d landed", landed, $size(delays));
+    for (int i = 0; i < 64; i++)
+      expect_read(A_TAP + 14'(i), '1, {4'b0, taps[i]}, "tap memory after writes cut by reg_rst_n");
+    expect_errors(0, "tap writes cut by reg_rst_n");
+  endtask
+
   // one reset at its minimum length, offset core cycles after a step of the capture handshake:
   // the start (arm rising), the last sample (done rising) or the release (arm and done falling)
   task automatic handshake_reset(input int step, input int offset, input bit core, input logic [31:0] control,
@@ -1649,6 +1752,7 @@ module txffe_tb;
       "writeback": test_writeback();
       "resets": test_resets();
       "handshake": test_handshake();
+      "frontreset": test_frontreset();
       "minreset": test_minreset();
       "xcheck": test_xcheck();
       default: fail({"unknown test ", test});

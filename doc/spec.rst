@@ -405,13 +405,10 @@ A reset of one domain alone does this to the others:
   taken effect in the core. After the reset the front end waits for the core's
   acknowledge level to be low, and accepts a request only on a rising
   ``reg_req``, so a request held high through the reset is not taken.
-  This relies on the core finishing the interrupted access within the
-  minimum reset: at 100 MHz, 8 ``reg_clk`` cycles are about 88 ``core_clk``
-  cycles, and the longest access, which waits for the tap memory or for the
-  adapter's capture read, takes a few tens by a reading of the RTL. With ``reg_clk`` far faster, or an
-  access held longer, a request raised just after the reset could take the
-  interrupted access's acknowledge and read data, and not be carried out.
-  This case was found by reading the RTL and is not tested.
+  An access that the core is still carrying out when the request level falls
+  ends without an acknowledge, so a request raised just after the reset
+  never takes the acknowledge or the read data of the access that the reset
+  interrupted. The new request is carried out once that access has ended.
 
 No port accepts a transfer while the logic behind it is in reset: the
 register port gives no acknowledge while the core is in reset, and the capture

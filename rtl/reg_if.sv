@@ -34,6 +34,9 @@ module reg_if (
   logic        front_ready;
   logic        ack_level;
   logic [31:0] rdata_hold;
+  logic        acc_open;
+  logic        acc_dropped;
+  logic        acc_stale;
 
   // reg_clk side
 
@@ -126,10 +129,27 @@ module reg_if (
     end
   end
 
+  // an access whose request falls before it is done was dropped by a reset of the front end. It
+  // ends without an acknowledge, because a request raised after that reset would otherwise take it.
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      acc_open <= 1'b0;
+      acc_stale <= 1'b0;
+    end else if (acc_done) begin
+      acc_open <= 1'b0;
+      acc_stale <= 1'b0;
+    end else begin
+      acc_open <= acc_open | acc_valid;
+      acc_stale <= acc_dropped;
+    end
+  end
+
+  assign acc_dropped = acc_stale | (acc_open & ~req_sync);
+
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       ack_level <= 1'b0;
-    end else if (acc_done) begin
+    end else if (acc_done & ~acc_dropped) begin
       ack_level <= 1'b1;
     end else if (!req_sync) begin
       ack_level <= 1'b0;

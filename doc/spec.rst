@@ -540,10 +540,12 @@ RTL freeze
 ----------
 
 The RTL (``rtl/`` and the SRAM models in ``sim/``) is frozen at commit
-1166e6c, where it last changed. Both levels were taken to GDS and through
-sign-off on it, the testbench passes on it and reaches 90.9% of the lines
-and 93.1% of the branches at the top and all of them in the partition
-(sign-off's coverage check, limit 90%), and the drawn mutants are caught. From the freeze on, an
-RTL change needs a reason from a report, a review or a failing test, named in
-its commit. The die's bounding box is 461.592 um by 281.880 um, 130,113.6
-um2; the L-shaped die itself, less the notch, is 106,684.6 um2.
+f80ad8c, where it last changed, to end a register front-end case that a
+testbench run showed. Both levels were taken to GDS and through sign-off on
+it. The testbench passes on it and reaches 91.1% of the lines and 93.5% of
+the branches at the top and all of them in the partition (sign-off's
+coverage check, limit 90%). Sign-off's mutants check passes at both levels,
+with one survivor at the top, which the README lists. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The die's bounding box is 461.592 um by 281.880 um,
+130,113.6 um2; the L-shaped die itself, less the notch, is 106,684.6 um2.

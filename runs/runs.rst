@@ -31,6 +31,6 @@ ffe_half make         053851d   route  +12.4    0         +8.9     710 at global
 txffe sign-off 1      ab25886   route  +19.4    0         +5.6     0                  0     67,068      txffe_signoff.rst
 txffe sign-off 2      563044b   route  +19.4    0         +5.6     0                  0     67,068      txffe_signoff.rst
 txffe sign-off 3      1bfd4db   route  +19.4    0         +8.0     0                  0     67,077      txffe_signoff.rst
-ffe_half sign-off 4   @C4@      route  +12.4    0         +8.9     710 at global      0     3,670       txffe_signoff.rst
-txffe sign-off 4      @C4@      route  @S4@     0         @H4@     0                  0     67,077      txffe_signoff.rst
+ffe_half sign-off 4   1bfd4db   route  +12.4    0         +8.9     710 at global      0     3,670       txffe_signoff.rst
+txffe sign-off 4      1bfd4db   route  +19.4    0         +8.0     0                  0     67,077      txffe_signoff.rst
 ===================== ========= ====== ======== ========= ======== ================== ===== =========== ======================

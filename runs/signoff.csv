@@ -15,3 +15,20 @@ ffe_half,setup_slack_ns,0.012369
 ffe_half,synth_cells,20326
 ffe_half,timed_endpoints,11148
 ffe_half,wire_length_um,250703
+txffe,bench_latency_cycles,8
+txffe,bench_latency_spread_cycles,0
+txffe,bench_symbols_per_cycle,96
+txffe,cell_area_um2,5236.8
+txffe,core_area_um2,69878.1
+txffe,die_area_um2,130114
+txffe,excepted_endpoints,6508
+txffe,exceptions,13
+txffe,hold_slack_ns,0.008035
+txffe,max_delays_ns,0.9
+txffe,multicycles,-1
+txffe,period_ns,0.903
+txffe,power_mw,173.332
+txffe,setup_slack_ns,0.019417
+txffe,synth_cells,29604
+txffe,timed_endpoints,34064
+txffe,wire_length_um,485900

@@ -56,5 +56,38 @@ Run 2
 
 ``signoff run signoff/txffe.toml -j 4`` on the content of commit 563044b,
 the layout rebuilt with ``make`` (its DEF identical to that of 053851d), and
-the partition's passing run of 053851d. Its result is in
-``runs/signoff_txffe.txt``.
+the partition's passing run of 053851d. The drop check passed, at 2.00% on
+VDD and 1.97% on VSS, as the trial had read. The run was stopped during its
+DRC check, because the RTL change of run 3 (see ``frontreset.rst``) was to
+follow.
+
+Run 3
+-----
+
+``signoff run signoff/txffe.toml -j 4 --record`` at commit 1bfd4db, on the
+RTL of f80ad8c, the top synthesized and laid out again with ``make`` (0
+overflow at global route, 0 violations after detailed route), and the
+partition's run of 053851d. Every check passed but two. The port buffer
+item stays open as before. The levels check failed, because the partition's
+run had been made with the testbench files of the earlier RTL, which the
+partition's configuration also reads (``rtl/reg_if.sv`` had changed since).
+
+Run 4
+-----
+
+The partition's whole run was repeated on commit 1bfd4db, its layout
+unchanged, and then the top's. The results are in
+``runs/signoff_ffe_half.txt`` and ``runs/signoff_txffe.txt``:
+
+========== ============= ========== =========== =========== ================
+level      verdict       setup (ps) hold (ps)   IR drop     open
+========== ============= ========== =========== =========== ================
+ffe_half   SIGNOFF PASS  +12.4      +8.9        0.30%       none
+txffe      SIGNOFF OPEN  +19.4      +8.0        2.00%       port buffers
+========== ============= ========== =========== =========== ================
+
+The top's levels check passed on the partition's run. Both runs were made
+with ``--record``, and ``runs/signoff.csv`` holds their figures. The
+project's own checks across both levels passed on these layouts, and each
+failed on its bad input. Summed with the partition's, the top's drop is
+2.28% on VDD and 2.27% on VSS against 3%.

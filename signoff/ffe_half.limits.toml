@@ -42,3 +42,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 52% utilization at an aspect of 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 6600

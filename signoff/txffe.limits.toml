@@ -117,3 +117,8 @@ max = 11
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: the L-shaped die's bounding box, 461.592 x 281.880 um
+[[goal]]
+figure = "die_area_um2"
+max = 130200

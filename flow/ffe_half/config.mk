@@ -19,6 +19,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export OUTPUT_REGISTERS = out\[*\].u_sample.sample\[*
 export OUTPUT_BAND_ROWS = 20
 
+# tap table registers, in a band at the middle of the top edge
+export TABLE_REGISTERS = u_tables.tap_table\[*
+export TABLE_BAND_WIDTH = 16
+export TABLE_BAND_ROWS = 90
+
 # fixed cells of the bus and of fwd_clk
 export OUTPUT_REGISTER_CELL = SDFHx4_ASAP7_75t_L
 export OUTPUT_INVERTER_CELL = INVx3_ASAP7_75t_L

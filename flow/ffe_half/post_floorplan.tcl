@@ -18,3 +18,21 @@ foreach inst [$block getInsts] {
     }
 }
 puts "output registers: [llength [$group getInsts]]"
+
+# Every tap table bit drives a lookup in all 48 outputs, across the whole width. The table
+# registers sit in a band at the middle of the top edge, so that their wires split both ways
+# there and no single column carries them all.
+set width [expr {$::env(TABLE_BAND_WIDTH) * [$block getDbUnitsPerMicron]}]
+set height [expr {$::env(TABLE_BAND_ROWS) * $row}]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set region [odb::dbRegion_create $block tables]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {int($middle - $width / 2)}] [expr {[$core yMax] - $height}] [expr {int($middle + $width / 2)}] [$core yMax]
+set group [odb::dbGroup_create $region tables]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match $::env(TABLE_REGISTERS) $name]} {
+        $group addInst $inst
+    }
+}
+puts "table registers: [llength [$group getInsts]]"

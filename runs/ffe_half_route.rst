@@ -32,9 +32,10 @@ pair measured about 5 ps early at SS, so two pairs stay.
 
 Smaller leaf clusters were tried once at the clock tree: skew rose from 8.9
 to 20.8 ps with no better window, and were dropped. Global routing ends with
-34 gcell edges over capacity by one track on the vertical layers, where the
-data runs from top to bottom, and detailed routing then finishes with no
-violation in about 5 s, so the layer adjustments were left alone.
+34 gcell edges over capacity by 37 tracks, and detailed routing then
+finishes with no violation in about 5 s, so the layer adjustments were left
+alone. Those edges were later found to be mostly horizontal ones, below the
+tap tables (see ffe_half_congestion.rst).
 
 The whole sign-off run on run 3 passed every check but the run record:
 setup +12.4 ps at SS, hold +8.9 ps at FF, clock skew 15.5 ps, clock-pin slew

@@ -9,28 +9,30 @@ counts its cells, SRAMs and partitions. The records beside this table give
 the cause and fix of each run that decided something. Run 2 was stopped
 once its drop check had passed, since the RTL change of run 3 followed.
 
-The commits a32e746, 7bb2f3b, 20cfce7, bfb773c, e0f573b, 2575500 and 9ea1968
-named below belong to an earlier history of the project that this repository
-does not hold; their files came into the first commits here in their later
-state. From 053851d on, every run was made on a commit of this history, from
-a clean build folder with ``make`` and four threads.
+Commits marked with a dagger (†) belong to an earlier history of the
+project that this repository does not hold. Their files came into the first
+commits here in their later state. From 053851d on, every run was made on a
+commit of this history, from a clean build folder with ``make`` and four
+threads. The overflow column gives the tracks over the adjusted capacity at
+the end of global routing, which detailed routing receives, and, where it was
+read, the first pass before timing repair ahead of it (first / final).
 
 ===================== ========= ====== ======== ========= ======== ================== ===== =========== ======================
 run                   commit    stage  WNS (ps) TNS (ps)  hold     overflow           DRC   area (um2)  record
 ===================== ========= ====== ======== ========= ======== ================== ===== =========== ======================
-ffe_half synthesis    a32e746   synth  +3       0         n/a      n/a                n/a   2,644       sizing.rst
-txffe synthesis       7bb2f3b   synth  met      0         n/a      n/a                n/a   4,100       sizing.rst
-ffe_half place 1      e0f573b   place  -101.6   n/a       n/a      n/a                n/a   n/a         ffe_half_place1.rst
-ffe_half place 2      e0f573b   place  -34.0    n/a       -8.8     n/a                n/a   3,045       ffe_half_place1.rst
-txffe place 1         20cfce7   place  -269     n/a       n/a      n/a                n/a   4,100       txffe_place1.rst
-ffe_half route 1      2575500   route  0.0      0         +8.1     23                 0     3,704       ffe_half_route.rst
-ffe_half route 3      2575500   route  +12.4    0         +8.9     34                 0     3,670       ffe_half_route.rst
-txffe route 1         9ea1968   route  +18.4    0         +8.3     45                 2     67,282      txffe_route.rst
-txffe route 5         9ea1968   route  +18.4    0         +3.0     0                  0     67,282      txffe_route.rst
-ffe_half make         053851d   route  +12.4    0         +8.9     710 at global      0     3,670       txffe_signoff.rst
+ffe_half synthesis    a32e746† synth  +3       0         n/a      n/a                n/a   2,644       sizing.rst
+txffe synthesis       7bb2f3b† synth  met      0         n/a      n/a                n/a   4,100       sizing.rst
+ffe_half place 1      e0f573b† place  -101.6   n/a       n/a      n/a                n/a   n/a         ffe_half_place1.rst
+ffe_half place 2      e0f573b† place  -34.0    n/a       -8.8     n/a                n/a   3,045       ffe_half_place1.rst
+txffe place 1         20cfce7† place  -269     n/a       n/a      n/a                n/a   4,100       txffe_place1.rst
+ffe_half route 1      2575500† route  0.0      0         +8.1     23                 0     3,704       ffe_half_route.rst
+ffe_half route 3      2575500† route  +12.4    0         +8.9     710 / 37           0     3,670       ffe_half_route.rst
+txffe route 1         9ea1968† route  +18.4    0         +8.3     45                 2     67,282      txffe_route.rst
+txffe route 5         9ea1968† route  +18.4    0         +3.0     0                  0     67,282      txffe_route.rst
+ffe_half make         053851d   route  +12.4    0         +8.9     710 / 37          0     3,670       txffe_signoff.rst
 txffe sign-off 1      ab25886   route  +19.4    0         +5.6     0                  0     67,068      txffe_signoff.rst
 txffe sign-off 2      563044b   route  +19.4    0         +5.6     0                  0     67,068      txffe_signoff.rst
 txffe sign-off 3      1bfd4db   route  +19.4    0         +8.0     0                  0     67,077      txffe_signoff.rst
-ffe_half sign-off 4   1bfd4db   route  +12.4    0         +8.9     710 at global      0     3,670       txffe_signoff.rst
+ffe_half sign-off 4   1bfd4db   route  +12.4    0         +8.9     710 / 37          0     3,670       txffe_signoff.rst
 txffe sign-off 4      1bfd4db   route  +19.4    0         +8.0     0                  0     67,077      txffe_signoff.rst
 ===================== ========= ====== ======== ========= ======== ================== ===== =========== ======================

@@ -2,33 +2,33 @@ name,figure,value
 ffe_half,bench_latency_cycles,8
 ffe_half,bench_latency_spread_cycles,0
 ffe_half,bench_symbols_per_cycle,96
-ffe_half,cell_area_um2,3669.71
+ffe_half,cell_area_um2,3620.87
 ffe_half,core_area_um2,6203.83
 ffe_half,die_area_um2,6595.4
 ffe_half,excepted_endpoints,768
 ffe_half,exceptions,3
-ffe_half,hold_slack_ns,0.008934
+ffe_half,hold_slack_ns,0.009306
 ffe_half,multicycles,-1
 ffe_half,period_ns,0.903
-ffe_half,power_mw,8.80554
-ffe_half,setup_slack_ns,0.012369
+ffe_half,power_mw,8.51164
+ffe_half,setup_slack_ns,0.006272
 ffe_half,synth_cells,20326
 ffe_half,timed_endpoints,11148
-ffe_half,wire_length_um,250703
+ffe_half,wire_length_um,230355
 txffe,bench_latency_cycles,8
 txffe,bench_latency_spread_cycles,0
 txffe,bench_symbols_per_cycle,96
-txffe,cell_area_um2,5236.8
+txffe,cell_area_um2,5231.23
 txffe,core_area_um2,69878.1
 txffe,die_area_um2,130114
 txffe,excepted_endpoints,6508
 txffe,exceptions,13
-txffe,hold_slack_ns,0.008035
+txffe,hold_slack_ns,0.007607
 txffe,max_delays_ns,0.9
 txffe,multicycles,-1
 txffe,period_ns,0.903
-txffe,power_mw,173.332
-txffe,setup_slack_ns,0.019417
+txffe,power_mw,102.909
+txffe,setup_slack_ns,0.014017
 txffe,synth_cells,29604
 txffe,timed_endpoints,34064
-txffe,wire_length_um,485900
+txffe,wire_length_um,487852

@@ -10,7 +10,7 @@ include tools/tools.mk
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: ci model-check bench early floorplan placement equiv picture clean final views signoff signoff-ffe_half scan-ffe_half
+.PHONY: ci model-check bench early floorplan placement equiv picture clean final views signoff signoff-ffe_half scan-ffe_half handoff
 
 # libraries and cells
 VTS := LVT RVT SLVT
@@ -82,6 +82,8 @@ $(VIEW_DIR)/ffe_half_%.lib: build/ffe_half/final.def $(VIEW_DIR)/view.sdc flow/c
 	ODB=$(call results_dir,ffe_half)/6_final.odb SPEF=$(call results_dir,ffe_half)/6_final.spef SDC=$(VIEW_DIR)/view.sdc \
 	LIBS="$(call view_libs,$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS))))" LIBRARY=$@ VIEW=ffe_half_$* \
 	$(ROUTER) flow/common/timing_view.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+
+include flow/handoff.mk
 
 build/%/placed_timing.rpt: build/%/placed.def
 	ODB=$(call results_dir,$*)/3_3_place_gp.odb SDC=constraints/$*.sdc LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \

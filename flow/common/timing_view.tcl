@@ -1,5 +1,6 @@
 # one corner a session, on the final layout
-set ::env(SIGNOFF_MODE) views
+# The partition's constraints leave scan_en free in their views mode, and the top's in flow mode.
+set ::env(SIGNOFF_MODE) [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "views"}]
 set ::clock_tree_built 1
 foreach lib $::env(LIBS) {
     read_liberty $lib

@@ -99,5 +99,6 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 | `make placement` | synthesis and placement of the partition |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at both levels and the project's own checks (`make checks`), each also run once on a bad input (`make check-faults`) |
 | `make checks` | the own checks on the last sign-off runs: flat timing in both modes at SS and FF, insertion and skew, the skew report, SLVT share, IR sum, scan shift through every chain, and a four-state run |
+| `make handoff` | the hand-off views of both levels into build/handoff from their routed databases (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes, pin order, skew report), with a check of every view that is also run once on a copy with one view emptied; see [doc/integration.rst](doc/integration.rst) |
 | `make picture` | the layout pictures in doc/ |
 | `make excerpts RUN_COMMIT=C` | short excerpts of the last sign-off reports into runs/ |

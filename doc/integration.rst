@@ -7,76 +7,314 @@ notch at the upper right, and ``core_clk`` enters at the notch's inner corner.
 The DAC sits below the bottom edge, where each partition drives its 384 data
 bits and its forwarded clock directly above its sub-DAC.
 
-Hand-off views
---------------
+Outline and placement
+---------------------
 
-============================== ===================================================
-view                           made by
-============================== ===================================================
-GDS of both levels             ``make signoff``, merged with the kit's cells
-LEF abstract (L-shaped)        ``make signoff``, from the routed top
-Liberty at SS, TT and FF       ``make signoff``, one corner per session
-netlist                        ``make signoff``, the routed netlist of each level
-SPEF                           extracted by the sign-off command at each corner
-SDC, modes func and shift      ``constraints/txffe.sdc`` with ``SIGNOFF_MODE`` set
-pin order                      ``flow/txffe/floorplan.tcl`` and ``flow/ffe_half/pins.tcl``
-skew report                    ``make signoff``, from flat extracted timing
-============================== ===================================================
+The block is placed in orientation R0. Its bounding box is 461.592 x
+281.880 um, and the notch takes the corner above y = 154.980 um and right of
+x = 276.966 um (184.626 x 126.900 um). The abstract obstructs the L alone, on
+M1 to M9 and the implant layers, so the notch is free on every layer. Note
+that the macro's SIZE is still the bounding box, so a placer that takes SIZE
+as the footprint must be told that the synthesizer may occupy the notch.
+
+The partitions ``u_half0`` to ``u_half7`` stand along the bottom edge in lane
+order, at a pitch of 57.024 um, and bus N leaves directly below ``u_halfN``.
+Partitions 2k and 2k+1 carry the even and odd samples of lane k.
 
 Pins
 ----
 
-Every port but the forwarded buses and ``core_clk`` is on the left edge. The
-buses leave from the bottom edge in lane order. Bus N lies under partition N,
-sample 0 at the left, with ``fwd_clkN`` between samples 23 and 24, at the
-partition's centre. Inside a partition the pins sit on M5, and the top joins
-them on M7.
+Every signal port is a pin of 0.024 by 0.2 um on the die's edge.
+``txffe_pins.csv`` gives each port with its direction, edge, layer and
+centre, in order along its edge, and the supply straps from left to right.
 
-Constraints
------------
+.. list-table::
+   :header-rows: 1
 
-One SDC serves both modes. The variable ``SIGNOFF_MODE`` (``func`` or
-``shift``) selects the mode and sets ``scan_en`` by case analysis. Times are
-in ps and loads in fF. The forwarded clocks are generated clocks on the
-output ports, and each bus is timed against its clock at the pins with a
-window of +/-45 ps. The constraints give ``fwd_clk`` an uncertainty of 1 ps,
-where the specification gives none, because the sign-off check takes an
-uncertainty of 0 as missing. This makes the window 1 ps narrower on each
-side.
+   * - ports
+     - edge
+     - layer
+     - order
+   * - capture port and ``cap_rst_n``
+     - left
+     - M4
+     - from y = 199.548 um down, beside the capture memories
+   * - register port and ``reg_rst_n``
+     - left
+     - M4
+     - from y = 188.892 um down
+   * - ``core_rst_n`` and the scan ports
+     - left
+     - M4
+     - from y = 147.516 um down to 141.276 um
+   * - ``dac0_data`` to ``dac7_data``
+     - bottom
+     - M5
+     - bus N under ``u_halfN``, bit 0 at the left, at a 0.096 um pitch
+   * - ``fwd_clk0`` to ``fwd_clk7``
+     - bottom
+     - M5
+     - between bits 191 and 192 of its bus, at the partition's centre
+   * - ``core_clk``
+     - notch floor
+     - M5
+     - centre at (277.500, 154.780) um, 0.1 um below the notch floor
+   * - ``VDD``, ``VSS``
+     - area
+     - M9
+     - straps 1.6 um wide, each rail at a pitch of 8.64 um
 
-The multicycle paths on the buses (0 for setup, -1 for hold, in both levels'
-constraints) are the only multicycle paths. The only false path inside one
-clock is the partition's bus in the layout flow's own mode, which leaves the
-bus to the sign-off modes, where it is timed. The multicycle paths hold because ``fwd_clkN`` rises on the same
-``core_clk`` edge that launches its bus: the testbench asserts in every
-``core_clk`` phase of every run, from the bring-up on and outside the cycles
-around a core reset, that each ``fwd_clkN`` is high in the high phase and
-low in the low phase of ``core_clk``
-(``txffe_tb``, the forwarded clock check), and it compares every sample of
-the bus with the model on that edge.
+The ``core_clk`` pin stops short of the notch floor because the router counts
+the notch as metal, and a pin that touched it would be a short.
+
+Power
+-----
+
+Rails are on M1 and M2 and straps on M5 and M6, in the partitions and the top
+alike, and the top's mesh is on M8 and M9. The block is fed from VDD and VSS
+bump landings of 16 um on the M9 straps, at a pitch of 50 um for each rail.
+The two arrays interleave at half a pitch in x and y and are centred on the
+arm's width and the die's height. No landing lies in the notch.
+
+==== ======================== ========================== =======
+rail landing centres x (um)   landing centres y (um)     count
+==== ======================== ========================== =======
+VDD  38.483 + 50 k, k = 0..8  15.940 + 50 j, j = 0..5    42
+VSS  13.483 + 50 k, k = 0..8  40.940 + 50 j, j = 0..4    39
+==== ======================== ========================== =======
+
+Sign-off reads each landing as points along the straps under it
+(``signoff/txffe_power.toml``, written by the flow). The static drop limit of
+3% is shared out as 2.5% at the top and 0.5% in each partition. The SRAMs are
+budgeted at 3.0 mW per ``fakeram_256x64``, 1.0 mW per ``fakeregfile_128x64``
+and 0.5 mW for the ``fakeram7_64x28``. Sign-off's power analysis of the
+testbench workload reads 3.1, 3.8 and 3.1 mW from their Liberty views, and the
+drop is judged at those figures.
+
+Forwarded bus
+-------------
+
+Each bit of ``dacN_data`` leaves a register on ``core_clk`` and changes
+within +/-45 ps of the rising edge of ``fwd_clkN`` at the pins, at SS and FF.
+The sub-DAC samples the bus on the falling edge of ``fwd_clkN``, which comes
+45% to 55% of the period after the rising edge. At the block's pins the DAC
+therefore sees at least 0.45 x 903 - 45 = 361 ps of setup and, since the next
+change comes no earlier than 903 - 45 = 858 ps after the rising edge, at
+least 858 - 0.55 x 903 = 361 ps of hold. Routing from the pins to the sub-DAC
+must keep the bus and its clock matched within that. The two forwarded clocks
+of one lane arrive within 60 ps of each other.
 
 Resets and clocks
 -----------------
 
 The three resets are asynchronous at the ports and must be held for the
-minimum lengths of the specification (16 ``core_clk``, 8 ``cap_clk`` and 8
-``reg_clk`` cycles), with their clocks running. ``fwd_clkN`` stops while the
-core is in reset and starts on the second ``core_clk`` edge after the
-partition leaves reset. The DAC must therefore ignore the bus until its
-forwarded clock runs.
+minimum lengths of the specification, with their clocks running:
 
-Power
------
+============== ============== ============
+reset          minimum length clock
+============== ============== ============
+``core_rst_n`` 16 cycles      ``core_clk``
+``cap_rst_n``  8 cycles       ``cap_clk``
+``reg_rst_n``  8 cycles       ``reg_clk``
+============== ============== ============
 
-VDD and VSS are fed from bump landings on M9 at a 50 um pitch for each rail,
-placed as the specification gives them (the landings are listed in
-``signoff/txffe_power.toml``, written by the flow).
-The top's own drop is budgeted at 2.5% and each partition's at 0.5%. The SRAMs
-are budgeted at 3.0 mW per ``fakeram_256x64``, 1.0 mW per ``fakeregfile_128x64``
-and 0.5 mW for the ``fakeram7_64x28``; sign-off's power analysis of the
-testbench workload reads 3.1, 3.8 and 3.1 mW from their Liberty views, and
-the drop is judged at those figures. These SRAMs have a typical timing view
-only, so every figure that rests on them is an estimate.
+``fwd_clkN`` stops while the core is in reset and starts on the second
+``core_clk`` edge after the partition leaves reset. The DAC must therefore
+ignore the bus until its forwarded clock runs.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the routed
+databases of both levels, checks that each one is present and readable, and
+shows once that the check fails on a copy with one view emptied. Timing
+views, netlists and parasitics are written from the final databases, not from
+a sign-off run.
+
+======================================= ==============================================================
+file                                    contents
+======================================= ==============================================================
+``txffe.gds``                           the top's layout, with the eight partitions' layout merged
+``txffe.lef``                           L-shaped abstract, supply pins on M9
+``txffe_SS.lib``, ``_TT``, ``_FF``      timing model, one corner a session
+``txffe.v``                             final netlist, with ``u_half0`` to ``u_half7`` as ``ffe_half``
+``txffe_SS.spef``, ``_TT``, ``_FF``     parasitics of the top
+``txffe_func.sdc``, ``txffe_shift.sdc`` constraints of each mode, every value resolved
+``txffe_pins.csv``                      pin order
+``txffe_skew.txt``                      skew report at SS and FF
+``ffe_half.gds``, ``ffe_half.lef``      the partition's layout and abstract
+``ffe_half_SS.lib``, ``_TT``, ``_FF``   the partition's timing model, one corner a session
+``ffe_half.v``                          the partition's final netlist
+``ffe_half_SS.spef``, ``_TT``, ``_FF``  parasitics of the partition
+======================================= ==============================================================
+
+The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at
+0.70 V and 25 C, FF at 0.77 V and 0 C. Sign-off times SS and FF, so the TT
+views are given for typical analysis only.
+
+The netlists leave out fill, decap and tap cells. For flat timing, read both
+netlists, link ``txffe`` with its hierarchy, and read ``ffe_half_*.spef`` once
+for each partition with ``read_spef -path u_halfN``. The skew report is made
+that way, in one session a corner, with the committed constraints. It gives
+for each bus the earliest and latest data change against its ``fwd_clkN``,
+the high time of ``fwd_clkN`` and the match of each lane pair. The session
+fails, and the report is not written, when a window, high time, lane pair,
+setup or hold slack or the ``core_clk`` insertion or skew misses its limit.
+The parasitics are the hand-off's own extraction. Sign-off extracts its own
+from the same rules, and in the flat session the two agree within 0.5 ps on
+the bus windows and lane pairs and within 6 ps on the ``core_clk`` insertion
+and skew.
+
+The timing models are written from the constraints without driving cells,
+because a driving cell on the clock port would be counted into every arc.
+``scan_en`` is left free, so the arcs of both modes are in one model. The 5%
+derates (10% on the SRAMs) are already in the arcs, and an instance of
+``txffe`` or ``ffe_half`` must not be derated again. Each model has the arcs
+from ``core_clk`` to every ``dacN_data`` bit and to ``fwd_clkN``.
+
+Four things in these views differ from what an integrator might expect:
+
+* The kit has no layout for its SRAM macros. ``txffe.gds`` holds the cells
+  ``fakeram_256x64`` (12 instances), ``fakeregfile_128x64`` (2) and
+  ``fakeram7_64x28`` (1) empty, so these macros have only their LEF abstract
+  and must be replaced before the GDS is complete. Every other cell, the
+  partitions included, is in the GDS.
+* The kit's extraction rules hold one model, at nominal RC. The SS, TT and FF
+  files of each level are therefore the same parasitics, and the corners
+  differ only in the cell libraries. There is no RC corner spread in any
+  figure of this block.
+* The SRAMs have typical Liberty only, so the sessions of every corner read
+  that one view, with a 10% derate. The ports of ``txffe`` are registered,
+  and no arc of the top's models passes through an SRAM.
+* The area in each timing model is the area of the cells inside, not of the
+  outline. The outline is the LEF's.
+
+Constraints
+-----------
+
+``constraints/txffe.sdc`` serves both modes and selects one from the
+variable ``SIGNOFF_MODE``. ``txffe_func.sdc`` and ``txffe_shift.sdc`` are that
+file as read in each mode on the routed top, so they need neither the
+variable nor any script. Times are in ps and loads in fF. Port delays count
+from the mean clock arrival at the registers. In the written files this
+appears as ``-reference_pin`` on the register clock pin nearest the mean at
+both SS and FF, so the files apply to the delivered netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``core_clk``
+     - 903 ps
+     - 10 ns
+   * - ``fwd_clk0`` to ``fwd_clk7``
+     - generated on its port from ``core_clk``, divide by 1
+     - the same
+   * - ``cap_clk``
+     - 4.0 ns
+     - 10 ns
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+   * - uncertainty
+     - 27 ps setup and 8 ps hold, 1 ps on ``fwd_clkN``
+     - the same
+   * - register port, on ``reg_clk``
+     - inputs 4.0 ns, outputs 4.5 ns
+     - the same
+   * - capture port, on ``cap_clk``
+     - 0.4 to 2.0 ns
+     - 0 to 4.0 ns
+   * - scan chains 0 to 3 and ``scan_en``, on ``core_clk``
+     - 0 to 451.5 ps
+     - 0 to 4.0 ns
+   * - scan chain 4, on ``cap_clk``
+     - 0 to 2.0 ns
+     - 0 to 4.0 ns
+   * - scan chain 5, on ``reg_clk``
+     - 0 to 5.0 ns
+     - 0 to 5.0 ns
+   * - ``dacN_data``
+     - +/-45 ps against ``fwd_clkN`` at the pins
+     - 0 to 4.0 ns, on ``core_clk``
+   * - loads
+     - 4 fF on the bus, 10 fF on the register outputs and ``scan_out``
+     - the same
+   * - driving cell
+     - ``BUFx4_ASAP7_75t_R`` on every input
+     - the same
+   * - derates
+     - 5% early and late, 10% on the SRAMs, none added on ``u_half*``
+     - the same
+
+Each exception has this reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - exception
+     - modes
+     - reason
+   * - case analysis on ``scan_en``
+     - both
+     - ``scan_en`` selects the mode.
+   * - multicycle 0 for setup and -1 for hold to ``dacN_data``, against ``fwd_clkN``
+     - func
+     - Every bit must change within 45 ps of the rising edge of its own
+       forwarded clock at the pins, so both checks fall on the ``fwd_clkN``
+       edge that leaves on the same ``core_clk`` edge as the data. That is the
+       pairing that the sub-DAC sees.
+   * - ``set_max_delay 900 -ignore_clock_latency`` and no hold check from
+       ``core_rst_n``, ``cap_rst_n`` and ``reg_rst_n``
+     - both
+     - Each reset enters a synchronizer with asynchronous assertion, so only
+       the arrival at its first stage is bounded.
+   * - the same between ``reg_clk`` and ``core_clk``, both ways
+     - both
+     - Request and acknowledge are levels through two-register synchronizers,
+       and address, data and read data are held from before the level changes
+       until after it is seen. The bound keeps the held bits settled within one
+       core cycle, well before the third core edge uses them.
+   * - the same between ``cap_clk`` and ``core_clk``, both ways
+     - both
+     - ``arm``, ``done`` and the capture side's reset state are levels through
+       two-register synchronizers. The capture memory is read on ``core_clk``
+       only while ``done`` is seen high, long after its last write on
+       ``cap_clk``.
+   * - no further derate on ``u_half0`` to ``u_half7``
+     - both
+     - The partition views carry the 5% derates in their arcs. A second 5% on
+       the 340 ps clock to output arc would use most of the 45 ps window.
+   * - 1 ps uncertainty on ``fwd_clkN``
+     - both
+     - The specification gives none, because the sub-DAC sees the jitter of
+       ``core_clk`` on clock and data alike. The sign-off check takes an
+       uncertainty of 0 as missing, so the window is 1 ps narrower on each
+       side.
+
+The multicycle paths on the buses are the only multicycle paths. They hold
+because ``fwd_clkN`` rises on the same ``core_clk`` edge that launches its
+bus: the testbench asserts in every ``core_clk`` phase of every run, from the
+bring-up on and outside the cycles around a core reset, that each
+``fwd_clkN`` is high in the high phase and low in the low phase of
+``core_clk`` (``txffe_tb``, the forwarded clock check), and it compares every
+sample of the bus with the model on that edge. The only false path inside one
+clock is the partition's bus in the layout flow's own mode, which leaves the
+bus to the sign-off modes, where it is timed.
+
+Estimates
+---------
+
+The SRAMs have a typical timing and power view only, so these figures are
+estimates: the setup and hold slack of every path into or out of an SRAM at
+SS and FF, the SRAMs' power and the static drop that rests on it. The top's
+timing models and the skew report do not depend on them.
 
 Scan
 ----

@@ -27,7 +27,7 @@ txffe,hold_slack_ns,0.007607
 txffe,max_delays_ns,0.9
 txffe,multicycles,-1
 txffe,period_ns,0.903
-txffe,power_mw,102.909
+txffe,power_mw,171.002
 txffe,setup_slack_ns,0.014017
 txffe,synth_cells,29604
 txffe,timed_endpoints,34064

@@ -81,7 +81,8 @@ The port is a four-phase request and acknowledge on ``reg_clk``:
 A request is taken on a rising ``reg_req``, so one held high through a reset
 of the front end is not taken. The front end samples ``reg_req`` on every
 ``reg_clk`` edge and raises its request level to the core on the edge that
-first samples it high (R0). The core's synchronizer takes that level on the
+first samples it high (R0), except just after a reset of the front end, as
+described below. The core's synchronizer takes that level on the
 first two ``core_clk`` edges after R0, and the access is carried out on the
 third (C3): a register write takes effect on C3, so a ``CONTROL`` write that
 sets a run bit makes C3 edge 0 of that lane's pipeline. The core raises its
@@ -96,6 +97,30 @@ and a capture read once the adapter has finished its own read. A transfer takes 
 Every access is acknowledged, including one that is refused or that names no
 register. While the core is in reset no acknowledge is given, and the request
 is carried out once the reset ends.
+
+Around a reset of the front end alone, ``reg_clk`` rising edges are counted
+from the first one after ``reg_rst_n`` falls (A1) or rises (E1). A release
+within the reset synchronizer's recovery time of an edge can move E1 to the
+next edge. The front end's synchronous reset acts on A3, so ``reg_ack`` can
+still rise or stay high on A1 and A2 for a transfer that the core carried out
+before the assertion, and is low from A3 on. A request raised while
+``reg_rst_n`` is asserted is refused, also one first seen on A1 or A2
+(Manganite-TXFFE specification, Resets). After the release, the first edge
+that samples ``reg_req`` high decides when the request is taken:
+
+======================= =========================================================
+``reg_req`` first high  outcome
+======================= =========================================================
+on E1 or E2             not taken, as if held through the reset; it is taken only
+                        after ``reg_req`` has been seen low and rises again
+on E3 or E4             taken on E5, which is its R0
+on E5 or later          taken on that edge, which is its R0
+======================= =========================================================
+
+From R0 on, the counts above hold for the first request as for any other,
+provided that no access interrupted by the reset is still open in the core.
+A host that raises ``reg_req`` after the third ``reg_clk`` edge following the
+release has its request taken in every case.
 
 Register map
 ------------

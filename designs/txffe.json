@@ -84,7 +84,7 @@
       "+test=handshake +reg_ns=2.5 +cap_ns=1.5",
       "+test=minreset +seed=2 +verilator+rand+reset+2",
       "+test=frontreset +reg_ns=0.5",
-      "+test=xcheck"
+      "+test=frontedges"
     ],
     "timescale": "1ns/1fs"
   },

@@ -120,7 +120,8 @@ module txffe_tb;
     end
   end
 
-  // reg_clk and cap_clk run faster than their own rate in some runs, to shorten them
+  // reg_clk and cap_clk run faster than their own rate in some runs, to shorten them. reg_ps may also
+  // change during a run, and takes effect from the next half period.
   initial begin
     if (!$value$plusargs("reg_ns=%f", reg_ns))
       reg_ns = 10.0;
@@ -222,11 +223,17 @@ module txffe_tb;
       fail("reg_ack stays high after the request fell");
   endtask
 
+  function automatic int ack_edges(input longint r0);
+    longint period;
+    longint c3;
+    period = 1000 * period_ps;
+    c3 = 1000 * phase_ps + ((r0 - 1000 * phase_ps) / period + 3) * period;
+    return int'((c3 - r0) / (1000 * reg_ps)) + 2;
+  endfunction
+
   task automatic transfer(input bit we, input logic [13:0] addr, input logic [31:0] data, output logic [31:0] rdata,
                           output bit acked, input int limit = 400);
     longint r0;
-    longint c3;
-    longint period;
     int k;
     int expect_k;
     @(negedge reg_clk);
@@ -234,9 +241,7 @@ module txffe_tb;
       @(negedge reg_clk);
     raise(we, addr, data);
     r0 = now_fs();
-    period = 1000 * period_ps;
-    c3 = 1000 * phase_ps + ((r0 - 1000 * phase_ps) / period + 3) * period;
-    expect_k = int'((c3 - r0) / (1000 * reg_ps)) + 2;
+    expect_k = ack_edges(r0);
     finish(rdata, acked, k, limit);
     if (acked && check_ack_timing && addr < A_TAP && k != expect_k)
       fail($sformatf("access to %h acknowledged %0d reg_clk edges after R0, expected %0d", addr, k, expect_k));
@@ -1513,6 +1518,138 @@ module txffe_tb;
     expect_errors(0, "tap writes cut by reg_rst_n");
   endtask
 
+  // requests on the reg_clk edges around a reset of the front end alone
+  bit ack_forbidden;
+  string ack_case;
+
+  always @(negedge reg_clk)
+    if (ack_forbidden && reg_ack)
+      fail($sformatf("reg_ack for %s", ack_case));
+
+  task automatic set_reg_period(input real ns);
+    @(posedge reg_clk);
+    reg_ps = longint'(ns * 1000.0);
+    wait_reg(2);
+  endtask
+
+  task automatic raise_cap_write(input logic [31:0] value);
+    reg_we = 1;
+    reg_addr = A_CAP_CTRL;
+    reg_wdata = value;
+    reg_req = 1;
+  endtask
+
+  // asserted in the first half of a cycle, so the next rising edge is the first that the reset covers
+  task automatic assert_reg_reset();
+    wait_reg(1 + $urandom_range(2));
+    #(jitter(reg_ps / 2));
+    reg_rst_n = 0;
+  endtask
+
+  // released in the first half of a cycle, at least 8 reg_clk cycles after the assertion
+  task automatic release_reg_reset();
+    wait_reg(9);
+    #(jitter(reg_ps / 2));
+    reg_rst_n = 1;
+  endtask
+
+  // a write first seen on the given edge after the assertion, held through the release or lowered before it
+  task automatic write_in_reg_reset(input int edge_number, input bit held);
+    logic [31:0] old;
+    logic [31:0] value;
+    string how;
+    read(A_CAP_CTRL, old);
+    value = old ^ cap_control($urandom_range(3, 1), $urandom_range(15), $urandom_range(1023));
+    how = "held";
+    if (!held)
+      how = "lowered";
+    ack_case = $sformatf("a write raised on edge %0d after reg_rst_n asserted (%s, reg_clk %0d ps)", edge_number,
+                         how, reg_ps);
+    ack_forbidden = 1;
+    assert_reg_reset();
+    fork
+      begin
+        repeat (edge_number - 1) @(posedge reg_clk);
+        @(negedge reg_clk);
+        raise_cap_write(value);
+        if (!held) begin
+          wait_reg(2);
+          @(negedge reg_clk);
+          reg_req = 0;
+        end
+      end
+      release_reg_reset();
+    join
+    wait_reg(12);
+    @(negedge reg_clk);
+    reg_req = 0;
+    wait_reg(2);
+    ack_forbidden = 0;
+    expect_read(A_CAP_CTRL, '1, old, ack_case);
+  endtask
+
+  // A write raised in the given cycle after the release, which the edge that ends the cycle sees first.
+  // Seen on edge 1 or 2 it counts as held through the reset. Seen on edge 3 or 4 it waits for edge 5.
+  task automatic write_after_reg_release(input int cycle);
+    logic [31:0] old;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit acked;
+    int taken;
+    int k;
+    longint r0;
+    read(A_CAP_CTRL, old);
+    value = old ^ cap_control($urandom_range(3, 1), $urandom_range(15), $urandom_range(1023));
+    ack_case = $sformatf("a write raised in cycle %0d after reg_rst_n released (reg_clk %0d ps)", cycle, reg_ps);
+    assert_reg_reset();
+    release_reg_reset();
+    repeat (cycle - 1) @(posedge reg_clk);
+    @(negedge reg_clk);
+    raise_cap_write(value);
+
+    if (cycle <= 2) begin
+      ack_forbidden = 1;
+      wait_reg(16);
+      @(negedge reg_clk);
+      reg_req = 0;
+      wait_reg(2);
+      ack_forbidden = 0;
+      expect_read(A_CAP_CTRL, '1, old, ack_case);
+    end else begin
+      taken = cycle > 5 ? cycle : 5;
+      repeat (taken - cycle + 1) @(posedge reg_clk);
+      r0 = now_fs();
+      finish(rdata, acked, k, 40);
+      if (!acked)
+        fail($sformatf("no reg_ack for %s", ack_case));
+      else if (k != ack_edges(r0))
+        fail($sformatf("reg_ack %0d reg_clk edges after edge %0d for %s, expected %0d", k, taken, ack_case,
+                       ack_edges(r0)));
+      expect_read(A_CAP_CTRL, '1, value, ack_case);
+    end
+  endtask
+
+  task automatic front_edges();
+    for (int edge_number = 1; edge_number <= 8; edge_number++)
+      write_in_reg_reset(edge_number, 1);
+    for (int edge_number = 1; edge_number <= 2; edge_number++)
+      write_in_reg_reset(edge_number, 0);
+    for (int cycle = 1; cycle <= 8; cycle++)
+      write_after_reg_release(cycle);
+  endtask
+
+  // once with reg_clk slower than core_clk, then several times faster, at other phases of the two clocks
+  task automatic test_frontedges();
+    bring_up();
+    idle_tables_lanes();
+    set_reg_period(10.0);
+    front_edges();
+    set_reg_period(0.5);
+    repeat (4)
+      front_edges();
+    expect_errors(0, "requests around reg_rst_n");
+  endtask
+
   // one reset at its minimum length, offset core cycles after a step of the capture handshake:
   // the start (arm rising), the last sample (done rising) or the release (arm and done falling)
   task automatic handshake_reset(input int step, input int offset, input bit core, input logic [31:0] control,
@@ -1720,6 +1857,7 @@ module txffe_tb;
     track = 1;
     check_ack_timing = 1;
     check_fwd_clk = 0;
+    ack_forbidden = 0;
     fwd_hold_until = 0;
     num_taps = 7;
     if (!$value$plusargs("test=%s", test))
@@ -1753,6 +1891,7 @@ module txffe_tb;
       "resets": test_resets();
       "handshake": test_handshake();
       "frontreset": test_frontreset();
+      "frontedges": test_frontedges();
       "minreset": test_minreset();
       "xcheck": test_xcheck();
       default: fail({"unknown test ", test});

@@ -554,7 +554,8 @@ testbench run showed. Both levels were taken to GDS and through sign-off on
 it. The testbench passes on it and reaches 91.1% of the lines and 93.5% of
 the branches at the top and all of them in the partition (sign-off's
 coverage check, limit 90%). Sign-off's mutants check passes at both levels,
-with one survivor at the top, which the README lists. From the freeze on,
+and since the testbench run ``frontedges`` every mutant of its draw is caught
+or proved equivalent. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The die's bounding box is 461.592 um by 281.880 um,
 130,113.6 um2; the L-shaped die itself, less the notch, is 106,684.6 um2.

@@ -118,6 +118,11 @@ reset          minimum length clock
 ``reg_rst_n``  8 cycles       ``reg_clk``
 ============== ============== ============
 
+A register request first seen on the first or second ``reg_clk`` edge after
+``reg_rst_n`` is released counts as held through the reset and is not taken,
+so the host must raise ``reg_req`` after the third edge or lower and raise it
+again (Interface, Register port protocol).
+
 ``fwd_clkN`` stops while the core is in reset and starts on the second
 ``core_clk`` edge after the partition leaves reset. The DAC must therefore
 ignore the bus until its forwarded clock runs.

@@ -1,5 +1,5 @@
 """Write a short excerpt of a sign-off report: the verdict, each check's status with its failed
-or open items, and the main figures. Usage: report_excerpt.py REPORT.json COMMIT > EXCERPT.txt"""
+or open items or its reason for N/A, and the main figures. Usage: report_excerpt.py REPORT.json COMMIT > EXCERPT.txt"""
 import json
 import sys
 
@@ -27,6 +27,9 @@ def main():
         items = check.get("items", [])
         passed = sum(1 for item in items if item.get("status") == "pass")
         print(f"{check['status'].upper():5} {name:12} {passed} of {len(items)} items passed")
+        if check["status"] == "n/a":
+            notes = check.get("notes") or ["no reason given"]
+            print(f"      reason: {notes[0]}")
         for item in items:
             if item.get("status") not in ("pass", "n/a"):
                 print(f"      {item['status']} {item['name']}: {item.get('text', '')[:300]}")

@@ -46,19 +46,19 @@ Each trial below ran the flow from the floorplan to the end of global routing
 at four threads from the same netlist. The first three tried the placement's
 spreading settings before the cause was read, and made it no better.
 
-===== ================================== =========== ============ ========= ==========
-trial change                             first pass  final        usage     wire (um)
-===== ================================== =========== ============ ========= ==========
-d     none (as committed before)         710         37 on 34     55.0%     312,753
-a     placement density 0.55             33          29 on 29     55.8%     317,667
-b     one site of padding a side         1,424       1,186 on 1,170 63.8%   359,528
-c     a and b                            1,283       823 on 798   62.9%     354,631
-e     table band 16 um x 90 rows         25          3 on 3       50.9%     291,343
-f     e and placement density 0.55       37          19 on 19     56.0%     318,439
-g     table band 20 um wide              142         9 on 9       54.5%     310,752
-h     table band 12 um wide              80          7 on 7       54.7%     311,975
-i     table band 20 um x 60 rows         103         79 on 79     54.1%     308,863
-===== ================================== =========== ============ ========= ==========
+===== ================================== =========== ============== ========= ==========
+trial change                             first pass  final          usage     wire (um)
+===== ================================== =========== ============== ========= ==========
+d     none (as committed before)         710         37 on 34       55.0%     312,753
+a     placement density 0.55             33          29 on 29       55.8%     317,667
+b     one site of padding a side         1,424       1,186 on 1,170 63.8%     359,528
+c     a and b                            1,283       823 on 798     62.9%     354,631
+e     table band 16 um x 90 rows         25          3 on 3         50.9%     291,343
+f     e and placement density 0.55       37          19 on 19       56.0%     318,439
+g     table band 20 um wide              142         9 on 9         54.5%     310,752
+h     table band 12 um wide              80          7 on 7         54.7%     311,975
+i     table band 20 um x 60 rows         103         79 on 79       54.1%     308,863
+===== ================================== =========== ============== ========= ==========
 
 Trial e was taken. It also needs fewer hold buffers (547 against 763) and 7%
 less global routing wire, and its setup repair ends within its margin as

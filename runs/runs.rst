@@ -17,22 +17,26 @@ threads. The overflow column gives the tracks over the adjusted capacity at
 the end of global routing, which detailed routing receives, and, where it was
 read, the first pass before timing repair ahead of it (first / final).
 
-===================== ========= ====== ======== ========= ======== ================== ===== =========== ======================
-run                   commit    stage  WNS (ps) TNS (ps)  hold     overflow           DRC   area (um2)  record
-===================== ========= ====== ======== ========= ======== ================== ===== =========== ======================
-ffe_half synthesis    a32e746† synth  +3       0         n/a      n/a                n/a   2,644       sizing.rst
-txffe synthesis       7bb2f3b† synth  met      0         n/a      n/a                n/a   4,100       sizing.rst
-ffe_half place 1      e0f573b† place  -101.6   n/a       n/a      n/a                n/a   n/a         ffe_half_place1.rst
-ffe_half place 2      e0f573b† place  -34.0    n/a       -8.8     n/a                n/a   3,045       ffe_half_place1.rst
-txffe place 1         20cfce7† place  -269     n/a       n/a      n/a                n/a   4,100       txffe_place1.rst
-ffe_half route 1      2575500† route  0.0      0         +8.1     23                 0     3,704       ffe_half_route.rst
-ffe_half route 3      2575500† route  +12.4    0         +8.9     710 / 37           0     3,670       ffe_half_route.rst
-txffe route 1         9ea1968† route  +18.4    0         +8.3     45                 2     67,282      txffe_route.rst
-txffe route 5         9ea1968† route  +18.4    0         +3.0     0                  0     67,282      txffe_route.rst
-ffe_half make         053851d   route  +12.4    0         +8.9     710 / 37          0     3,670       txffe_signoff.rst
-txffe sign-off 1      ab25886   route  +19.4    0         +5.6     0                  0     67,068      txffe_signoff.rst
-txffe sign-off 2      563044b   route  +19.4    0         +5.6     0                  0     67,068      txffe_signoff.rst
-txffe sign-off 3      1bfd4db   route  +19.4    0         +8.0     0                  0     67,077      txffe_signoff.rst
-ffe_half sign-off 4   1bfd4db   route  +12.4    0         +8.9     710 / 37          0     3,670       txffe_signoff.rst
-txffe sign-off 4      1bfd4db   route  +19.4    0         +8.0     0                  0     67,077      txffe_signoff.rst
-===================== ========= ====== ======== ========= ======== ================== ===== =========== ======================
+===================== ======== ====== ======== ======== ==== ======== === ========== =======================
+run                   commit   stage  WNS (ps) TNS (ps) hold overflow DRC area (um2) record
+===================== ======== ====== ======== ======== ==== ======== === ========== =======================
+ffe_half synthesis    a32e746† synth  +3       0        n/a  n/a      n/a 2,644      sizing.rst
+txffe synthesis       7bb2f3b† synth  met      0        n/a  n/a      n/a 4,100      sizing.rst
+ffe_half place 1      e0f573b† place  -101.6   n/a      n/a  n/a      n/a n/a        ffe_half_place1.rst
+ffe_half place 2      e0f573b† place  -34.0    n/a      -8.8 n/a      n/a 3,045      ffe_half_place1.rst
+txffe place 1         20cfce7† place  -269     n/a      n/a  n/a      n/a 4,100      txffe_place1.rst
+ffe_half route 1      2575500† route  0.0      0        +8.1 23       0   3,704      ffe_half_route.rst
+ffe_half route 3      2575500† route  +12.4    0        +8.9 710 / 37 0   3,670      ffe_half_route.rst
+txffe route 1         9ea1968† route  +18.4    0        +8.3 45       2   67,282     txffe_route.rst
+txffe route 5         9ea1968† route  +18.4    0        +3.0 0        0   67,282     txffe_route.rst
+ffe_half make         053851d  route  +12.4    0        +8.9 710 / 37 0   3,670      txffe_signoff.rst
+txffe sign-off 1      ab25886  route  +19.4    0        +5.6 0        0   67,068     txffe_signoff.rst
+txffe sign-off 2      563044b  route  +19.4    0        +5.6 0        0   67,068     txffe_signoff.rst
+txffe sign-off 3      1bfd4db  route  +19.4    0        +8.0 0        0   67,077     txffe_signoff.rst
+ffe_half sign-off 4   1bfd4db  route  +12.4    0        +8.9 710 / 37 0   3,670      txffe_signoff.rst
+txffe sign-off 4      1bfd4db  route  +19.4    0        +8.0 0        0   67,077     txffe_signoff.rst
+ffe_half route trials 3217c5b  global n/a      n/a      n/a  25 / 3   n/a n/a        ffe_half_congestion.rst
+ffe_half sign-off 5   3217c5b  route  +6.3     0        +9.3 25 / 3   0   3,621      closing.rst
+ffe_half release 1.0  b29c5ad  route  +6.3     0        +9.3 25 / 3   0   3,621      closing.rst
+txffe release 1.0     b29c5ad  route  +14.0    0        +7.6 1 / 1    0   66,681     closing.rst
+===================== ======== ====== ======== ======== ==== ======== === ========== =======================

@@ -21,6 +21,8 @@ def main():
         sys.exit(f"{path}: no verdict or checks")
     print(f"# excerpt of the sign-off report of {report['name']}, written by scripts/report_excerpt.py")
     print(f"# sign-off {report['version']}, run on commit {commit}")
+    if report.get("release"):
+        print("# with the release bars (--release)")
     print(f"verdict {report['verdict']}")
     print()
     for name, check in checks.items():

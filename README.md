@@ -10,64 +10,100 @@ eight hardened partitions (`ffe_half`) and 15 SRAMs.
 
 ![txffe layout](doc/txffe_layout.png)
 
-The picture is the routed top of sign-off run 4 (commit 1bfd4db), with the eight
+The picture is the routed top of the release run (commit b29c5ad), with the eight
 partitions along the bottom edge, the pattern memories along the top edge of
 the arm, and the notch at the upper right. [The routed partition](doc/ffe_half_layout.png)
 and [its placement](doc/ffe_half_placement.png) are beside it.
 
+## Release 1.0
+
+Release 1.0 is commit b29c5ad. Its run was made from a fresh clone with an
+empty build folder: `make signoff` (both levels to GDS, the sign-off command
+at both levels and the project's own checks with their bad inputs), `make
+handoff`, and `signoff run ... --release` at both levels. Later commits
+change only the documents, the run records, the report excerpt script and a
+make target that copies the hand-off's skew report and pin order into runs/.
+
+- The partition `ffe_half` is signed off: SIGNOFF PASS in the whole run and
+  in the release run.
+- The top `txffe` is not signed off: SIGNOFF OPEN in the whole run and
+  SIGNOFF FAIL in the release run, on one item alone, the port buffer item
+  of its electrical check. That item is a `tool:` row in
+  [signoff/pending](signoff/pending): the check cannot see the partitions'
+  own port buffers, and the partition's own item stands in. Every other
+  check of the top passed, its levels check on the partition's passing run.
+
+The record of the run is [runs/closing.rst](runs/closing.rst), with
+excerpts of the four reports beside it, the table of runs in
+[runs/runs.rst](runs/runs.rst), the skew report in
+[runs/skew_report.rst](runs/skew_report.rst) and the pin order in
+[runs/txffe_pins.csv](runs/txffe_pins.csv).
+
 ## Targets and results
 
-The partition `ffe_half` is signed off: its whole sign-off run 4 gave
-SIGNOFF PASS at commit 1bfd4db, on a layout built with `make` from a clean
-build folder. The top `txffe` is not signed off: its whole run 4 at the same
-commit, on the partition's run, gave SIGNOFF OPEN: 28 checks passed, and the
-only open item is the port buffer item of its electrical check, which the
-check cannot judge here because it does not see the partition's own port
-buffers (see [signoff/pending](signoff/pending)). The project's own checks across
-both levels pass on the same layouts (`make checks` at commit 1bfd4db).
-Excerpts of both reports are in [runs/](runs/signoff_txffe.txt), and the
-runs are listed in [runs/runs.rst](runs/runs.rst). In the table, sign-off
-figures come from the two runs 4 and the own checks' figures from `make
-checks`, all at commit 1bfd4db; the testbench figures come from the top's
-run 4.
+All figures come from the release run on commit b29c5ad: sign-off figures
+from the whole runs of the two levels, flat figures from the own checks
+(`make checks`, on sign-off's netlists and parasitics), and testbench
+figures from the top's run.
 
-| target | limit | result | check, run |
+| target | limit | result | check |
 |---|---|---|---|
-| setup at SS, 5% OCV, 0.903 ns, 27 ps uncertainty | slack >= 0 | partition +12.4 ps, top +19.4 ps, flat across both levels +12.3 ps | sign-off slack at each level; own flat timing |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +8.9 ps, top +8.0 ps, flat +8.1 ps (FF) | sign-off slack; own flat timing |
-| shift mode, setup and hold | slack >= 0 | flat +588.8 ps setup (SS), +8.1 ps hold (FF) | own flat timing |
-| core_clk insertion to any partition register | <= 595 ps | 315.0 ps SS, 197.4 ps FF | own clock tree check, flat |
-| core_clk skew across the hierarchy | <= 100 ps | 30.5 ps SS, 29.8 ps FF | own clock tree check, flat |
-| bus against its fwd_clk | +/-45 ps | -28.9 to +32.7 ps SS, -13.4 to +21.6 ps FF, all eight buses | own skew report, flat |
-| fwd_clk high time | 45 to 55% | 50.7 to 51.3% | own skew report, flat |
-| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 50.0 ps SS, 27.6 ps FF (worst pair) | own skew report, flat |
-| SLVT share of cells | <= 28% | 9.11% partition, 5.89% top, 8.58% total | own VT share check |
-| static IR drop, both levels added, per rail | <= 3% | top 2.00% VDD and 1.97% VSS, partition 0.28% and 0.30%, sum 2.28% and 2.27% | sign-off ir at each level; own sum |
-| cells | about 234,000 | 236,906 (24,803 a partition, 38,482 top) | own VT share count of the routed netlists |
+| setup at SS, 5% OCV, 0.903 ns, 27 ps uncertainty | slack >= 0 | partition +6.3 ps (bus at its pins; +46.0 ps inside), top +14.0 ps, flat across both levels +6.2 ps | sign-off slack at each level; own flat timing |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | sign-off slack; own flat timing |
+| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | own flat timing |
+| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | own clock tree check, flat |
+| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | own clock tree check, flat |
+| bus against its fwd_clk, at the pins | +/-45 ps | -25.6 to +38.8 ps SS, -11.3 to +25.9 ps FF, all eight buses | own skew report, flat; the hand-off's report reads within 0.2 ps |
+| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | own skew report, flat |
+| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | own skew report, flat |
+| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | own VT share check |
+| static IR drop, both levels added, per rail | <= 3% | top 2.00% VDD and 1.97% VSS, partition 0.28% each, sum 2.28% and 2.25% | sign-off ir at each level; own sum. It rests on the SRAM powers that sign-off's power analysis takes from their typical Liberty views on the workload: 3.11 mW per 256x64, 3.78 mW per 128x64 and 3.11 mW for the 64x28, each above the budgets of 3.0, 1.0 and 0.5 mW, so the figure is an estimate on the high side |
+| cells | about 234,000 | 232,161 (24,194 a partition, 38,609 top) | own VT share count of the routed netlists |
+| outline | 130,200 um2 top, 6,600 um2 partition | 130,113.6 um2 and 6,595.4 um2 | sign-off goals |
 | pattern start to first sample | <= 11 cycles | 8 | testbench workload, FIGURE |
 | latency spread over the eight partitions | 0 cycles | 0 | testbench workload, FIGURE |
 | symbols per lane per cycle | 96 | 96 | testbench workload, FIGURE |
 | coverage of lines and branches | >= 90% | top 91.1% and 93.5%, partition 100% | sign-off coverage |
-| testbench runs, total time | 12 runs, under 40 s | 12 runs, 35.8 s | sign-off bench, top run 4 |
+| mutants caught | >= 85%, >= 70% in control | 30 of 30 and 20 of 20 at each level | sign-off mutants |
+| power at TT on the workload | none | top 171.0 mW, with 8.51 mW in each partition | sign-off power |
 
 The die is L-shaped, with a bounding box of 461.592 x 281.880 um (130,113.6
-um2) and 106,684.6 um2 less the notch. The RTL is frozen at commit f80ad8c
-(see the specification, section RTL freeze): an RTL change now needs a
-reason from a report, a review or a failing test.
+um2, within the outline of 130,200 um2 in the limits) and 106,684.6 um2 less
+the notch. The partition's die is 52.02 x 126.80 um (6,595.4 um2, within
+6,600). The RTL is frozen at commit f80ad8c (see the specification, section
+RTL freeze).
 
-What is open:
+Closed since the first full pass (commit 1bfd4db):
 
-- The top's port buffer item (a `tool:` row in [signoff/pending](signoff/pending)).
-  The partition's own electrical check, which sees the port buffers, passes
-  and stands in.
-- One mutant survives at the top: the first stage of the synchronizer that
-  passes the register front end's reset to the core, stuck at 1. It shows
-  only when a request level is left high at power-up while the core leaves
-  its reset before the front end. The minimum-reset run starts from a random
-  state, and none of the eight random start states tried with the four-state
-  simulator gave a request that the testbench sees.
-- The SRAMs' timing views are typical only, so the figures that rest on them
-  (their paths and their share of power and drop) are estimates.
+- The surviving mutant at the top (the first stage of the synchronizer that
+  passes the register front end's reset to the core, stuck at 1) is caught
+  by the testbench run `frontedges` (commit 9da10ee), which raises requests
+  on each `reg_clk` edge around a reset of the front end alone. The
+  specification now states which of them are taken
+  ([runs/front_reset_mutant.rst](runs/front_reset_mutant.rst)).
+- The partition's global routing overflow fell from 710 tracks at the first
+  pass and 37 on 34 gcell edges at the end of global routing to 25 and 3,
+  with the tap table registers placed at the middle of the top edge (commit
+  6b4a90e, [runs/ffe_half_congestion.rst](runs/ffe_half_congestion.rst)).
+- `make handoff` builds every hand-off view (commits ed14fb4 to aa07db8).
+
+Open:
+
+- The top's port buffer item, a `tool:` row, as above.
+- Global routing of the partition ends 3 tracks over the adjusted capacity
+  on 3 gcell edges, not 0, at the lower edge of the table band. Each edge
+  still has free tracks, and detailed routing ends with no violation. The
+  top's global routing ends 1 track over on 1 gcell edge, also with free
+  tracks and no violation after detailed routing.
+- The SRAMs' timing and power views are typical only, so the paths into and
+  out of them, their power and the drop that rests on it are estimates.
+- A register request first seen on the first or second `reg_clk` edge after
+  `reg_rst_n` is released is not taken, as if it had been held through the
+  reset, and the host must lower and raise it again. The specification
+  states this as the frozen RTL behaves (Interface, Register port protocol).
+- The 12 testbench runs took 47 s together in a run on a loaded machine,
+  over the 40 s that keeps the netlist and mutant runs short. The release
+  run gave no such note.
 
 ## Layout of the repository
 
@@ -101,4 +137,6 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 | `make checks` | the own checks on the last sign-off runs: flat timing in both modes at SS and FF, insertion and skew, the skew report, SLVT share, IR sum, scan shift through every chain, and a four-state run |
 | `make handoff` | the hand-off views of both levels into build/handoff from their routed databases (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes, pin order, skew report), with a check of every view that is also run once on a copy with one view emptied; see [doc/integration.rst](doc/integration.rst) |
 | `make picture` | the layout pictures in doc/ |
+| `make handoff` | the hand-off views of both levels into build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at each corner, constraints of both modes, pin order and skew report), with a check of every view and that check's bad input |
 | `make excerpts RUN_COMMIT=C` | short excerpts of the last sign-off reports into runs/ |
+| `make handoff-record RUN_COMMIT=C` | the skew report and pin order of the last hand-off into runs/ |

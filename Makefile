@@ -84,6 +84,7 @@ $(VIEW_DIR)/ffe_half_%.lib: build/ffe_half/final.def $(VIEW_DIR)/view.sdc flow/c
 	$(ROUTER) flow/common/timing_view.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
 
 include flow/handoff.mk
+include eco/eco.mk
 
 build/%/placed_timing.rpt: build/%/placed.def
 	ODB=$(call results_dir,$*)/3_3_place_gp.odb SDC=constraints/$*.sdc LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \

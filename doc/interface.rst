@@ -78,11 +78,10 @@ The port is a four-phase request and acknowledge on ``reg_clk``:
 4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again once it
    has seen ``reg_ack`` low.
 
-A request is taken on a rising ``reg_req``, so one held high through a reset
-of the front end is not taken. The front end samples ``reg_req`` on every
-``reg_clk`` edge and raises its request level to the core on the edge that
-first samples it high (R0), except just after a reset of the front end, as
-described below. The core's synchronizer takes that level on the
+The front end samples ``reg_req`` on every ``reg_clk`` edge and raises its
+request level to the core on the edge that first samples it high (R0),
+except just after a reset of the front end, as described below. The core's
+synchronizer takes that level on the
 first two ``core_clk`` edges after R0, and the access is carried out on the
 third (C3): a register write takes effect on C3, so a ``CONTROL`` write that
 sets a run bit makes C3 edge 0 of that lane's pipeline. The core raises its
@@ -101,26 +100,55 @@ is carried out once the reset ends.
 Around a reset of the front end alone, ``reg_clk`` rising edges are counted
 from the first one after ``reg_rst_n`` falls (A1) or rises (E1). A release
 within the reset synchronizer's recovery time of an edge can move E1 to the
-next edge. The front end's synchronous reset acts on A3, so ``reg_ack`` can
-still rise or stay high on A1 and A2 for a transfer that the core carried out
-before the assertion, and is low from A3 on. A request raised while
-``reg_rst_n`` is asserted is refused, also one first seen on A1 or A2
-(Manganite-TXFFE specification, Resets). After the release, the first edge
-that samples ``reg_req`` high decides when the request is taken:
+next edge. The front end's synchronous reset acts from A3 to E4, and E5 is
+the first edge on which it is out of reset. ``reg_ack`` can still rise or
+stay high on A1 and A2 for a transfer that the core carried out before the
+assertion, and is low from A3 on. No request is carried out while
+``reg_rst_n`` is asserted: one that the front end takes on A1 or A2 is
+dropped on A3, before the core acts on it, because the core already sees the
+front end's reset state (Manganite-TXFFE specification, Resets). A request
+that is high on E5 or on any later edge is taken, whether it was raised
+during the reset or held high through it:
 
-======================= =========================================================
-``reg_req`` first high  outcome
-======================= =========================================================
-on E1 or E2             not taken, as if held through the reset; it is taken only
-                        after ``reg_req`` has been seen low and rises again
-on E3 or E4             taken on E5, which is its R0
-on E5 or later          taken on that edge, which is its R0
-======================= =========================================================
+========================================== ===========================
+``reg_req`` high                           R0
+========================================== ===========================
+held through the reset, or first high on   E5
+A1 to E5
+first high on E6 or later                  the first edge that samples
+                                           it high
+========================================== ===========================
 
 From R0 on, the counts above hold for the first request as for any other,
-provided that no access interrupted by the reset is still open in the core.
-A host that raises ``reg_req`` after the third ``reg_clk`` edge following the
-release has its request taken in every case.
+provided that the core is out of reset and that no access interrupted by the
+reset is still open in the core. With the core in reset across the release,
+the request is taken on its R0 and carried out, and acknowledged once, after
+the core's reset ends. An access still open in the core when the front end's
+request level falls ends without an acknowledge, and a request taken after
+the reset is carried out once that access has ended.
+
+A host that was waiting for ``reg_ack`` when the reset came keeps
+``reg_req`` high, so its access is taken again on E5 and acknowledged once.
+If the core had carried out that access before the reset cut its
+acknowledge, it is carried out a second time. A read then returns the
+register's value at the second access. A write of a ``RW`` register, a tap
+word or a pattern memory part writes the same value again, and a pattern
+memory write of an odd part writes the same 64-bit word again, because the
+staging register still holds its low half. A repeated write has an effect
+of its own only where a bit acts on writing: ``ERROR`` bits that were set
+again between the two accesses are cleared, ``TBL_CTRL`` bits 3:0 and 8
+request a second load or commit, ``CAP_CTRL`` bit 28 starts a second
+capture, or is refused with ``ERROR`` bit 4 while the first is busy, and
+``CAP_CTRL`` bit 30 releases a capture that has completed since. A host that
+issues such writes reads the register back after a reset of the front end
+alone.
+
+Release 1.0 took a request only on a rising ``reg_req``. A request held high
+through the reset, raised while ``reg_rst_n`` was asserted, or first seen on
+E1 or E2, was not taken until ``reg_req`` had been seen low and rose again,
+so a four-phase host that kept it high waited for ``reg_ack`` indefinitely.
+In both releases a request that is lowered again before E5 is never carried
+out.
 
 Register map
 ------------

@@ -402,25 +402,26 @@ A reset of one domain alone does this to the others:
   A pass aborted so leaves the taps as its last completed update left them.
 * ``reg_rst_n`` alone: the front end drops its request level and returns no
   acknowledge for a transfer in progress. That transfer may or may not have
-  taken effect in the core. A request raised while ``reg_rst_n`` is asserted
-  is never carried out and never acknowledged, whether it is lowered before
-  the release or held through it. This includes a request seen on the first
-  two ``reg_clk`` edges of the reset, which the front end's synchronous
-  stages still pass on, because the core already sees the front end's reset
-  state through its own synchronizer. After the reset the front end waits
-  for the core's acknowledge level to be low, and accepts a request only on a
-  rising ``reg_req``, so a request already high when the front end leaves
-  its reset is not taken until it has fallen and risen again. The edges on
-  which a request can be taken after the release are given in the interface
-  document (Interface, Register port protocol).
+  taken effect in the core. No request is carried out while ``reg_rst_n`` is
+  asserted, including one that the front end's synchronous stages still pass
+  on during the first two ``reg_clk`` edges of the reset, because the core
+  already sees the front end's reset state through its own synchronizer.
+  Once out of its reset, the front end takes a request that is high, whether
+  it was raised during the reset or held high through it, so a host that was
+  waiting for an acknowledge when the reset came is answered, and an access
+  that the core had already carried out is carried out a second time. The
+  edges on which a request is taken, and what a second access does, are
+  given in the interface document (Interface, Register port protocol).
   An access that the core is still carrying out when the request level falls
-  ends without an acknowledge, so a request raised just after the reset
+  ends without an acknowledge, so a request taken just after the reset
   never takes the acknowledge or the read data of the access that the reset
   interrupted. The new request is carried out once that access has ended.
+  Release 1.0 took a request only on a rising ``reg_req``, and left one held
+  high through the reset waiting.
 
 No port accepts a transfer while the logic behind it is in reset: the
 register port gives no acknowledge while the core is in reset and carries out
-no request raised while its own front end is in reset, and the capture side
+no request while its own front end is in reset, and the capture side
 stores nothing while the core is in reset, since ``arm`` is low.
 
 Floorplan

@@ -126,9 +126,10 @@ picture: doc/ffe_half_placement.png doc/ffe_half_layout.png doc/txffe_layout.png
 # the bench builds take about 1 GB each; six at once leave room for the rest
 SIGNOFF_JOBS ?= 6
 
-bench:
+bench: $(ECO_DESIGN)
 	signoff run signoff/ffe_half.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 	signoff run signoff/txffe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/txffe_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 early: build/ffe_half/placed.def build/txffe/synth.v
 	signoff run signoff/ffe_half.toml --early build/ffe_half/placed.def

@@ -1,5 +1,9 @@
 SIGNOFF_DIR ?= build/signoff
 CHECKS_DIR ?= build/checks
+# the top's sign-off run whose layout the checks read (txffe, or txffe_eco for the ECO), and the
+# four-state run's sources
+TOP_LEVEL ?= txffe
+BENCH_FILES ?= tb/files.f
 
 level_netlist = $(SIGNOFF_DIR)/$(1)/layout/final.v
 level_spef = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
@@ -24,8 +28,8 @@ checks: $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS_DIR)/flat/$
 
 # flat timing, with the clock tree and the forwarded buses in the func sessions
 flat_session = MODE=$(word 1,$(subst _, ,$(2))) CORNER=$(word 2,$(subst _, ,$(2))) OUT_DIR=$(3) SDC=constraints/txffe.sdc \
-	TOP_NETLIST=$(call level_netlist,txffe) HALF_NETLIST=$(call level_netlist,ffe_half) \
-	TOP_SPEF=$(call level_spef,txffe,$(word 2,$(subst _, ,$(2)))) HALF_SPEF=$(1) \
+	TOP_NETLIST=$(call level_netlist,$(TOP_LEVEL)) HALF_NETLIST=$(call level_netlist,ffe_half) \
+	TOP_SPEF=$(call level_spef,$(TOP_LEVEL),$(word 2,$(subst _, ,$(2)))) HALF_SPEF=$(1) \
 	LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,$(word 2,$(subst _, ,$(2)))) $(CHECK_MACRO_LIBS)" \
 	$(ROUTER) scripts/flat_timing.tcl
 
@@ -45,20 +49,20 @@ $(CHECKS_DIR)/skew_report.txt: $(CHECKS_DIR)/flat/func_SS.ok $(CHECKS_DIR)/flat/
 $(CHECKS_DIR)/vt_share.ok: FORCE
 	rm -f $@
 	mkdir -p $(@D)
-	python3 scripts/vt_share.py --top txffe --level ffe_half=$(call level_netlist,ffe_half) --level txffe=$(call level_netlist,txffe)
+	python3 scripts/vt_share.py --top txffe --level ffe_half=$(call level_netlist,ffe_half) --level txffe=$(call level_netlist,$(TOP_LEVEL))
 	touch $@
 
 $(CHECKS_DIR)/ir_sum.ok: FORCE
 	rm -f $@
 	mkdir -p $(@D)
-	python3 scripts/ir_sum.py ffe_half=$(call level_report,ffe_half) txffe=$(call level_report,txffe)
+	python3 scripts/ir_sum.py ffe_half=$(call level_report,ffe_half) txffe=$(call level_report,$(TOP_LEVEL))
 	touch $@
 
 # scan shift through every chain
 SCAN_CHAINS_ffe_half := 4
 SCAN_CHAINS_txffe := 6
 SCAN_NETLISTS_ffe_half = $(call level_netlist,ffe_half)
-SCAN_NETLISTS_txffe = $(call level_netlist,txffe) $(call level_netlist,ffe_half)
+SCAN_NETLISTS_txffe = $(call level_netlist,$(TOP_LEVEL)) $(call level_netlist,ffe_half)
 scan_shift = python3 scripts/scan_shift/prepare.py --top $(1) $(foreach netlist,$(2),--netlist $(netlist)) \
 		$(foreach model,$(SCAN_MODELS),--model $(model)) --out $(3) \
 	&& $(SIMULATE) -f $(3)/files.f --top scan_tb -GCHAINS=$(SCAN_CHAINS_$(1)) -GFLOPS=$$(cat $(3)/flops) > $(3)/sim.log 2>&1; \
@@ -89,7 +93,7 @@ fault-flat:
 fault-vt-share:
 	mkdir -p $(FAULTS_DIR)
 	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /g' $(call level_netlist,ffe_half) > $(FAULTS_DIR)/ffe_half_slvt.v
-	$(call expect_failure,python3 scripts/vt_share.py --top txffe --level ffe_half=$(FAULTS_DIR)/ffe_half_slvt.v --level txffe=$(call level_netlist,txffe),$(FAULTS_DIR)/vt_share.log,^vt_share:.FAIL)
+	$(call expect_failure,python3 scripts/vt_share.py --top txffe --level ffe_half=$(FAULTS_DIR)/ffe_half_slvt.v --level txffe=$(call level_netlist,$(TOP_LEVEL)),$(FAULTS_DIR)/vt_share.log,^vt_share:.FAIL)
 
 fault-ir-sum:
 	mkdir -p $(FAULTS_DIR)
@@ -111,7 +115,7 @@ xcheck: $(CHECKS_DIR)/xcheck.ok
 $(CHECKS_DIR)/xcheck.ok: FORCE
 	rm -f $@
 	mkdir -p $(@D)
-	$(call xcheck_run,tb/files.f,$(CHECKS_DIR)/xcheck.log)
+	$(call xcheck_run,$(BENCH_FILES),$(CHECKS_DIR)/xcheck.log)
 	touch $@
 
 # the register front end's read data register without its reset

@@ -1,4 +1,10 @@
-HANDOFF_DIR := build/handoff
+# the top's layout: release 1.0's, or the ECO's with HANDOFF_TOP=txffe_eco
+HANDOFF_TOP ?= txffe
+HANDOFF_DIR := build/handoff$(if $(filter txffe_eco,$(HANDOFF_TOP)),_eco)
+top_build := build/$(HANDOFF_TOP)
+top_results = $(if $(filter txffe_eco,$(HANDOFF_TOP)),$(ECO_RESULTS),$(call results_dir,txffe))
+design_build = $(if $(filter txffe,$(1)),$(top_build),build/$(1))
+design_results = $(if $(filter txffe,$(1)),$(top_results),$(call results_dir,$(1)))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_DESIGNS := txffe ffe_half
@@ -18,11 +24,11 @@ check-handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
 	python3 scripts/check_handoff.py $(HANDOFF_DIR)
 
 # layouts and abstracts as built
-$(HANDOFF_DIR)/%.gds: build/%/final.gds
+$(HANDOFF_DIR)/%.gds: $$(call design_build,$$*)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/txffe.lef: build/txffe/txffe.lef
+$(HANDOFF_DIR)/txffe.lef: $(top_build)/txffe.lef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -35,9 +41,9 @@ $(HANDOFF_DIR)/ffe_half_%.lib: $$(call partition_view,$$*)
 	cp $< $@
 
 # netlists and parasitics from the final databases
-$(HANDOFF_DIR)/%.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/%_$(corner).spef): build/%/final.def flow/handoff/export.tcl
+$(HANDOFF_DIR)/%.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/%_$(corner).spef): $$(call design_build,$$*)/final.def flow/handoff/export.tcl
 	mkdir -p $(HANDOFF_WORK)
-	ODB=$(call results_dir,$*)/6_final.odb OUT_DIR=$(HANDOFF_DIR) CORNERS="$(HANDOFF_CORNERS)" \
+	ODB=$(call design_results,$*)/6_final.odb OUT_DIR=$(HANDOFF_DIR) CORNERS="$(HANDOFF_CORNERS)" \
 	$(ROUTER) flow/handoff/export.tcl > $(HANDOFF_WORK)/export_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/export_$*.log; exit 1)
 
 # timing views of the top, one corner a session, without driving cells
@@ -45,21 +51,21 @@ $(HANDOFF_WORK)/view.sdc: constraints/txffe.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF_DIR)/txffe_%.lib: build/txffe/final.def $(HANDOFF_DIR)/txffe_%.spef $(HANDOFF_WORK)/view.sdc $$(call partition_view,$$*) flow/common/timing_view.tcl
-	VIEW_MODE=flow ODB=$(call results_dir,txffe)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_$*.spef SDC=$(HANDOFF_WORK)/view.sdc \
+$(HANDOFF_DIR)/txffe_%.lib: $(top_build)/final.def $(HANDOFF_DIR)/txffe_%.spef $(HANDOFF_WORK)/view.sdc $$(call partition_view,$$*) flow/common/timing_view.tcl
+	VIEW_MODE=flow ODB=$(top_results)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_$*.spef SDC=$(HANDOFF_WORK)/view.sdc \
 	LIBS="$(call top_libs,$*)" LIBRARY=$@ VIEW=txffe_$* \
 	$(ROUTER) flow/common/timing_view.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/view_$*.log; exit 1)
 
 # constraints of each mode with every value resolved
-$(HANDOFF_DIR)/txffe_%.sdc: build/txffe/final.def $(HANDOFF_DIR)/txffe_SS.spef constraints/txffe.sdc flow/handoff/write_sdc.tcl \
+$(HANDOFF_DIR)/txffe_%.sdc: $(top_build)/final.def $(HANDOFF_DIR)/txffe_SS.spef constraints/txffe.sdc flow/handoff/write_sdc.tcl \
 		$(call partition_view,SS) $(call partition_view,FF)
-	MODE=$* ODB=$(call results_dir,txffe)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_SS.spef SDC=constraints/txffe.sdc OUT=$@ \
+	MODE=$* ODB=$(top_results)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_SS.spef SDC=constraints/txffe.sdc OUT=$@ \
 	CORNERS="SS FF" LIBS_SS="$(call top_libs,SS)" LIBS_FF="$(call top_libs,FF)" \
 	$(ROUTER) flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
 
-$(HANDOFF_DIR)/txffe_pins.csv: build/txffe/final.def flow/handoff/pin_order.tcl
+$(HANDOFF_DIR)/txffe_pins.csv: $(top_build)/final.def flow/handoff/pin_order.tcl
 	mkdir -p $(HANDOFF_WORK)
-	ODB=$(call results_dir,txffe)/6_final.odb OUT=$@ $(ROUTER) flow/handoff/pin_order.tcl > $(HANDOFF_WORK)/pins.log 2>&1 \
+	ODB=$(top_results)/6_final.odb OUT=$@ $(ROUTER) flow/handoff/pin_order.tcl > $(HANDOFF_WORK)/pins.log 2>&1 \
 		|| (tail -20 $(HANDOFF_WORK)/pins.log; exit 1)
 
 # skew report from flat timing of both netlists with their own parasitics

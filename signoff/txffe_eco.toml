@@ -13,6 +13,32 @@ gds = "build/txffe_eco/final.gds"
 start = "build/txffe/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
+# The change is one gate ahead of the request sampler's D pin. It adds one cell and
+# touches three nets: the request net, which leaves the sampler for the gate, the front
+# end's reset net, which gains the gate's input, and the gate's output net. Its paths
+# have several ns of setup slack at reg_clk's 10 ns, and the gate only adds delay to the
+# request's hold path, so the repair of the change adds nothing, and no start cell is
+# resized, moved or removed.
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txffe.sdc"]

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed on the requirements and the plan alone, by working
 concrete cases through it. A second round of cases came later, from the same
-documents. Each finding below names the failing case, its severity, the fix
+documents. R13 was found after release 1.0 and is fixed in release 1.1 by an
+ECO on the released layout. Each finding below names the failing case, its severity, the fix
 that the specification now carries, or the reason for none, and the test or
 run that covers it.
 
@@ -45,4 +46,9 @@ R11   a commit for one lane's adapter load makes another       medium   loads ne
 R12   a reset asserted asynchronously into synchronous-reset   high     each reset synchronizer is followed by two plain registers,  testbench run writeback: core reset during
       registers can change an SRAM address before its write             and every synchronous reset comes from the second, so the    an adapter's write-back; sign-off timing of
       enable, so another tap word is overwritten                        reset is asserted on a clock edge and timed                  the reset paths
+R13   a host that raises ``reg_req`` while ``reg_rst_n`` is    high     release 1.1, by an ECO: the request sampler is held low      testbench run frontedges of the patched copy,
+      asserted, or holds it high through that reset while it            during the front end's reset, so a request that is high on   at ``reg_clk`` slower and faster than
+      waits for ``reg_ack``, is never answered, because                 the first edge out of it is taken there; an access that the  ``core_clk`` and with the core in reset across
+      release 1.0 takes a request only on a rising ``reg_req``          reset cut after the core carried it out is carried out       the release, which fails on release 1.0's
+                                                                        again, as the interface document states                      RTL; sign-off of the ECO (``txffe_eco``)
 ===== ======================================================== ======== ============================================================ ==============================================

@@ -118,10 +118,14 @@ reset          minimum length clock
 ``reg_rst_n``  8 cycles       ``reg_clk``
 ============== ============== ============
 
-A register request first seen on the first or second ``reg_clk`` edge after
-``reg_rst_n`` is released counts as held through the reset and is not taken,
-so the host must raise ``reg_req`` after the third edge or lower and raise it
-again (Interface, Register port protocol).
+From release 1.1 on, a register request that is high on the fifth
+``reg_clk`` edge after ``reg_rst_n`` is released, or on any later edge, is
+taken, also one raised during the reset or held high through it. An access
+whose acknowledge the reset cut is then carried out a second time, which
+matters only for the registers with a write action (Interface, Register port
+protocol). Release 1.0 took a request held high through the reset, or first
+seen on the first or second edge after the release, only after ``reg_req``
+had fallen and risen again.
 
 ``fwd_clkN`` stops while the core is in reset and starts on the second
 ``core_clk`` edge after the partition leaves reset. The DAC must therefore
@@ -134,7 +138,9 @@ Hand-off views
 databases of both levels, checks that each one is present and readable, and
 shows once that the check fails on a copy with one view emptied. Timing
 views, netlists and parasitics are written from the final databases, not from
-a sign-off run.
+a sign-off run. ``make handoff-eco`` writes the same views of release 1.1
+into ``build/handoff_eco``, with the top's from the ECO's database and the
+partition's unchanged, and fails unless its pin order equals release 1.0's.
 
 ======================================= ==============================================================
 file                                    contents

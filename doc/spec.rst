@@ -560,3 +560,11 @@ or proved equivalent. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The die's bounding box is 461.592 um by 281.880 um,
 130,113.6 um2; the L-shaped die itself, less the notch, is 106,684.6 um2.
+
+Release 1.1 changes the register front end after the freeze, by an ECO on
+release 1.0's routed top (Design review, R13). The frozen sources stay as
+they are, so that the build still gives release 1.0's layouts. The RTL change
+and the testbench's are patches in ``eco/``, which the build applies to a
+copy of the sources, and the layout change is one gate ahead of the request
+sampler, placed, repaired and routed by a script on the routed database. The
+partitions do not change.

@@ -50,6 +50,11 @@ set sampler_pin [$sampler findITerm D]
 set request_net [$sampler_pin getNet]
 puts "sampler [$sampler getName], request [$request_net getName], reset [$reset_net getName]"
 
+# the sampler's paths before the change
+estimate_parasitics -placement
+report_checks -path_delay min -to [$sampler getName]/D -corner fast
+report_checks -path_delay max -to [$sampler getName]/D -corner slow
+
 global_route -start_incremental
 
 # the change: the sampler takes the request only while the front end is out of reset
@@ -163,8 +168,10 @@ check_placement -verbose
 
 # timing of the change after routing
 estimate_parasitics -global_routing
-report_checks -path_delay min -through [$gate getName]/Y -corner fast -format full_clock_expanded
-report_checks -path_delay max -through [$gate getName]/Y -corner slow -format full_clock_expanded
+report_checks -path_delay min -through [$gate getName]/Y -corner fast
+report_checks -path_delay max -through [$gate getName]/Y -corner slow
+report_checks -path_delay min -through [$gate getName]/B -corner fast
+report_checks -path_delay max -through [$gate getName]/B -corner slow
 report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(OUT_ODB)

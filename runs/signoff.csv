@@ -32,3 +32,17 @@ txffe,setup_slack_ns,0.014017
 txffe,synth_cells,29604
 txffe,timed_endpoints,34064
 txffe,wire_length_um,487852
+txffe_eco,cell_area_um2,5231.32
+txffe_eco,core_area_um2,69878.1
+txffe_eco,die_area_um2,130114
+txffe_eco,excepted_endpoints,6508
+txffe_eco,exceptions,13
+txffe_eco,hold_slack_ns,0.007607
+txffe_eco,max_delays_ns,0.9
+txffe_eco,multicycles,-1
+txffe_eco,period_ns,0.903
+txffe_eco,power_mw,171.002
+txffe_eco,setup_slack_ns,0.014017
+txffe_eco,synth_cells,29637
+txffe_eco,timed_endpoints,34064
+txffe_eco,wire_length_um,487855

@@ -119,11 +119,18 @@ first high on E6 or later                  the first edge that samples
                                            it high
 ========================================== ===========================
 
+The host must hold ``reg_req`` until ``reg_ack`` is high. A request that is
+lowered before E5 is not carried out if ``reg_req`` is low on E4, and is
+taken on E5 all the same if ``reg_req`` is high on E4, with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` as they are on E5, because the front end notes
+a request on E3 and E4 and takes it on the first edge out of reset.
+Release 1.0 did the same for a request first seen on E3 or E4.
+
 From R0 on, the counts above hold for the first request as for any other,
-provided that the core is out of reset and that no access interrupted by the
-reset is still open in the core. With the core in reset across the release,
-the request is taken on its R0 and carried out, and acknowledged once, after
-the core's reset ends. An access still open in the core when the front end's
+provided that the core is out of reset at R0 and that no access interrupted
+by the reset is still open in the core. With the core in reset across the
+release, the request is taken on its R0 and carried out, and acknowledged
+once, after the core's reset ends. An access still open in the core when the front end's
 request level falls ends without an acknowledge, and a request taken after
 the reset is carried out once that access has ended.
 
@@ -147,8 +154,6 @@ Release 1.0 took a request only on a rising ``reg_req``. A request held high
 through the reset, raised while ``reg_rst_n`` was asserted, or first seen on
 E1 or E2, was not taken until ``reg_req`` had been seen low and rose again,
 so a four-phase host that kept it high waited for ``reg_ack`` indefinitely.
-In both releases a request that is lowered again before E5 is never carried
-out.
 
 Register map
 ------------

@@ -1,6 +1,6 @@
 --- a/tb/txffe_tb.sv
 +++ b/tb/txffe_tb.sv
-@@ -231,6 +231,62 @@
+@@ -231,6 +231,80 @@
      return int'((c3 - r0) / (1000 * reg_ps)) + 2;
    endfunction
  
@@ -60,10 +60,28 @@
 +    return $sformatf("A%0d", offset);
 +  endfunction
 +
++  // The counts from R0 hold where the core is out of reset at R0, which it is 4 core edges after core_rst_n
++  // rises, here with one edge of margin. Otherwise the bound allows 3 core edges to carry out the access and
++  // 2 reg_clk edges to return reg_ack, each with one edge of margin. Released is the time core_rst_n rose, or
++  // 0 where it stayed high.
++  function automatic void check_first_ack(input int unsigned at, input int unsigned r0, input int unsigned base,
++                                          input longint released, input string what);
++    if (at == 0)
++      fail($sformatf("no reg_ack for %s", what));
++    else if (released == 0 || released + 1000 * 5 * period_ps < edge_fs[r0 % 64]) begin
++      if (at != ack_edge_from(r0))
++        fail($sformatf("reg_ack on %s for %s, expected %s", edge_name(at, base), what,
++                       edge_name(ack_edge_from(r0), base)));
++    end else if (at < r0 || edge_fs[at % 64] < released + 1000 * 4 * period_ps ||
++                 edge_fs[at % 64] > released + 1000 * (8 * period_ps + 3 * reg_ps))
++      fail($sformatf("reg_ack on %s, %0d ps after the release of core_rst_n, for %s", edge_name(at, base),
++                     (edge_fs[at % 64] - released) / 1000, what));
++  endfunction
++
    task automatic transfer(input bit we, input logic [13:0] addr, input logic [31:0] data, output logic [31:0] rdata,
                            output bit acked, input int limit = 400);
      longint r0;
-@@ -1188,7 +1244,7 @@
+@@ -1188,7 +1262,7 @@
        fail("no reset landed between two tap updates");
    endtask
  
@@ -72,7 +90,7 @@
    task automatic access_after_reg_reset();
      logic [31:0] old;
      logic [31:0] value;
-@@ -1196,7 +1252,7 @@
+@@ -1196,7 +1270,7 @@
      bit acked;
      int k;
      read(A_CAP_CTRL, old);
@@ -81,7 +99,7 @@
      pulse_reg_reset(8);
      @(negedge reg_clk);
      reg_we = 1;
-@@ -1204,44 +1260,57 @@
+@@ -1204,44 +1278,57 @@
      reg_wdata = value;
      reg_req = 1;
      finish(rdata, acked, k, 40);
@@ -165,7 +183,7 @@
    endtask
  
    task automatic core_reset_in_transfer(input int k);
-@@ -1519,12 +1588,10 @@
+@@ -1519,12 +1606,10 @@
    endtask
  
    // requests on the reg_clk edges around a reset of the front end alone
@@ -182,7 +200,7 @@
  
    task automatic set_reg_period(input real ns);
      @(posedge reg_clk);
-@@ -1532,122 +1599,268 @@
+@@ -1532,122 +1617,277 @@
      wait_reg(2);
    endtask
  
@@ -243,10 +261,11 @@
 -    logic [31:0] old;
 +  // A CAP_CTRL access that edge first of the reset sees first (A1 to A8 as 1 to 8, E1 to E6 as 9 to 14), or
 +  // that is raised just before the assertion (0). It is held until reg_ack, or lowered before edge lower
-+  // where that is not 0. Where core_until is not 0, core_rst_n is asserted after A4 and released after that
-+  // edge, and at least 17 core cycles after its assertion.
++  // where that is not 0, and then carried out only if it is high on E4. With replace, reg_wdata changes as
++  // reg_req falls, and E5 takes the new value. Where core_until is not 0, core_rst_n is asserted after A4 and
++  // released after that edge, and at least 17 core cycles after its assertion.
 +  task automatic request_around_reset(input int first, input bit we, input bit start, input int lower,
-+                                      input int core_until);
++                                      input int core_until, input bit replace = 0);
      logic [31:0] value;
 -    string how;
 -    read(A_CAP_CTRL, old);
@@ -258,6 +277,8 @@
 -                         how, reg_ps);
 -    ack_forbidden = 1;
 -    assert_reg_reset();
++    logic [31:0] renewed;
++    bit taken;
 +    logic [31:0] rdata;
 +    bit acked;
 +    int k;
@@ -268,10 +289,16 @@
 +    string what;
 +
 +    value = next_cap_value(start);
++    renewed = value;
++    while (replace && renewed == value)
++      renewed = next_cap_value(start);
++    taken = lower == 0 || (first <= 12 && lower >= 13);
 +    what = $sformatf("a %s first seen on %s", access_kind(we, start), first == 0 ? "A1 and raised before the assertion" :
 +                     edge_name(first, 0));
 +    if (lower > 0)
 +      what = {what, $sformatf(", lowered before %s", edge_name(lower, 0))};
++    if (replace)
++      what = {what, " with new data"};
 +    if (core_until > 0)
 +      what = {what, $sformatf(", core_rst_n released after %s", edge_name(core_until, 0))};
 +    what = {what, $sformatf(" (reg_clk %0d ps)", reg_ps)};
@@ -318,7 +345,16 @@
 +        if (lower > 0) begin
 +          wait_edge(base + lower - 1);
            reg_req = 0;
++          if (replace) begin
++            value = renewed;
++            reg_wdata = value;
++          end
 +          wait_edge(base + 22);
++
++          // a second take would raise reg_ack again within one access's count of its fall
++          while (reg_ack === 1'b1)
++            @(negedge reg_clk);
++          wait_edge(ack_edge_from(reg_edge) + 4);
 +        end else begin
 +          finish(rdata, acked, k, 80);
          end
@@ -332,38 +368,25 @@
 -    ack_forbidden = 0;
 -    expect_read(A_CAP_CTRL, '1, old, ack_case);
 +
-+    // R0 is E5 for a request that is high from A1 to E5, else the first edge that sees it. The counts from R0
-+    // hold where the core's reset, which ends 4 core edges after its release, is over by R0. Otherwise the
-+    // bound allows 3 core edges to carry out the access and 2 reg_clk edges to return reg_ack, each with one
-+    // edge of margin.
++    // R0 is E5 for a request that is high on E4 or E5, else the first edge that sees it
 +    r0 = base + (first < 13 ? 13 : first);
 +    at = single_ack(what);
-+    if (lower > 0) begin
-+      if (at != 0) begin
-+        fail($sformatf("reg_ack on %s for %s", edge_name(at, base), what));
-+        wait_reg(16);
-+      end
-+    end else if (at == 0) begin
-+      fail($sformatf("no reg_ack for %s", what));
-+    end else if (released == 0 || released + 1000 * 5 * period_ps < edge_fs[r0 % 64]) begin
-+      if (at != ack_edge_from(r0))
-+        fail($sformatf("reg_ack on %s for %s, expected %s", edge_name(at, base), what,
-+                       edge_name(ack_edge_from(r0), base)));
-+    end else if (at < r0 || edge_fs[at % 64] < released + 1000 * 4 * period_ps ||
-+                 edge_fs[at % 64] > released + 1000 * (8 * period_ps + 3 * reg_ps)) begin
-+      fail($sformatf("reg_ack on %s, %0d ps after the release of core_rst_n, for %s", edge_name(at, base),
-+                     (edge_fs[at % 64] - released) / 1000, what));
++    if (taken) begin
++      check_first_ack(at, r0, base, released, what);
++    end else if (at != 0) begin
++      fail($sformatf("reg_ack on %s for %s", edge_name(at, base), what));
++      wait_reg(16);
 +    end
 +
 +    if (released != 0)
 +      cap_value = 0;
 +    if (!we && at != 0 && ack_data[0] !== cap_value)
 +      fail($sformatf("%s gives %h, expected %h", what, ack_data[0], cap_value));
-+    if (we && lower == 0)
++    if (we && taken)
 +      cap_value = value & 32'h03FF_00F3;
 +    if (we || lower > 0)
 +      check_cap_value(what);
-+    if (start && lower == 0) begin
++    if (start && taken) begin
 +      check_capture_starts(0, what);
 +    end else if (start) begin
 +      read(A_STATUS, rdata);
@@ -492,11 +515,15 @@
 +      request_around_reset(first, we, we && first <= 2, 0, 0);
 +    end
 +
-+    // lowered again before E5
++    // lowered again, before E4 or between E4 and E5
 +    request_around_reset(1, 1, 1, 4, 0);
 +    request_around_reset(2, 1, 1, 5, 0);
++    request_around_reset(6, 1, 0, 12, 0);
++    request_around_reset(11, 1, 0, 12, 0);
 +    request_around_reset(6, 1, 0, 13, 0);
 +    request_around_reset(11, 1, 0, 13, 0);
++    request_around_reset(0, 1, 1, 13, 0);
++    request_around_reset(12, 1, 0, 13, 0, 1);
 +
 +    // transfers that the reset overtakes
 +    for (int delay = 0; delay <= (reg_ps > period_ps ? 3 : 8); delay++) begin
@@ -535,7 +562,7 @@
    endtask
  
    // one reset at its minimum length, offset core cycles after a step of the capture handshake:
-@@ -1715,11 +1928,16 @@
+@@ -1715,11 +1955,17 @@
    // minimum-length resets from a random start, alone and together
    task automatic test_minreset();
      logic [31:0] data;
@@ -543,8 +570,9 @@
      bit acked;
      int k;
 -    // random port state through the first reset
-+    int unsigned released;
++    int unsigned e1;
 +    int unsigned at;
++    longint core_released;
 +    // random port state through the first reset, on a register that ignores writes, so that the request held
 +    // through it and taken on E5 leaves the reset state
 +    unchanged = '{A_ID, A_CONFIG, A_STATUS, A_PASS_COUNT};
@@ -554,7 +582,15 @@
      reg_wdata = $urandom;
      reg_req = 1;
      capture.begin_stream($urandom_range(2047), 4000, 50);
-@@ -1735,18 +1953,24 @@
+@@ -1728,6 +1974,7 @@
+         wait_core(16);
+         #(jitter(period_ps));
+         release_core_reset();
++        core_released = now_fs();
+       end
+       begin
+         wait_cap(8);
+@@ -1735,18 +1982,20 @@
          cap_rst_n = 1;
        end
        begin
@@ -564,7 +600,7 @@
 +        wait_reg(4);
          #(jitter(reg_ps));
          reg_rst_n = 1;
-+        released = reg_edge + 1;
++        e1 = reg_edge + 1;
        end
      join
      capture.stop();
@@ -576,17 +612,13 @@
 -    reg_req = 0;
 +    finish(data, acked, k, 40);
 +    at = single_ack("the request held through the first reset");
-+    if (at == 0)
-+      fail("no reg_ack for the request held through the first reset");
-+    else if (at != ack_edge_from(released + 4))
-+      fail($sformatf("reg_ack %0d reg_clk edges after E5 for the request held through the first reset, expected %0d",
-+                     at - released - 4, ack_edge_from(released + 4) - released - 4));
-+    else if (!reg_we && reg_addr == A_ID && data !== 32'h5458_4645)
++    check_first_ack(at, e1 + 4, e1 - 9, core_released, "the request held through the first reset");
++    if (at != 0 && !reg_we && reg_addr == A_ID && data !== 32'h5458_4645)
 +      fail($sformatf("ID read held through the first reset gives %h", data));
      wait_reg(6);
      board.enabled = 1;
      check_fwd_clk = 1;
-@@ -1793,11 +2017,13 @@
+@@ -1793,11 +2042,13 @@
        capture.wait_sent($urandom_range(800, 10));
        track = 0;
        @(negedge reg_clk);
@@ -600,7 +632,7 @@
          pulse_core_reset(16);
          begin
            #(jitter(20000));
-@@ -1809,10 +2035,9 @@
+@@ -1809,10 +2060,9 @@
          end
        join
        capture.stop();
@@ -614,7 +646,7 @@
        track = 1;
        write(A_ERROR, '1);
        expect_read(A_STATUS, 32'h7FFF, 0, "STATUS after all resets");
-@@ -1857,7 +2082,6 @@
+@@ -1857,7 +2107,6 @@
      track = 1;
      check_ack_timing = 1;
      check_fwd_clk = 0;

@@ -32,6 +32,9 @@ txffe,setup_slack_ns,0.014017
 txffe,synth_cells,29604
 txffe,timed_endpoints,34064
 txffe,wire_length_um,487852
+txffe_eco,bench_latency_cycles,8
+txffe_eco,bench_latency_spread_cycles,0
+txffe_eco,bench_symbols_per_cycle,96
 txffe_eco,cell_area_um2,5231.32
 txffe_eco,core_area_um2,69878.1
 txffe_eco,die_area_um2,130114

@@ -84,6 +84,7 @@ $(VIEW_DIR)/ffe_half_%.lib: build/ffe_half/final.def $(VIEW_DIR)/view.sdc flow/c
 	$(ROUTER) flow/common/timing_view.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
 
 include flow/handoff.mk
+include eco/eco.mk
 
 build/%/placed_timing.rpt: build/%/placed.def
 	ODB=$(call results_dir,$*)/3_3_place_gp.odb SDC=constraints/$*.sdc LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
@@ -125,9 +126,10 @@ picture: doc/ffe_half_placement.png doc/ffe_half_layout.png doc/txffe_layout.png
 # the bench builds take about 1 GB each; six at once leave room for the rest
 SIGNOFF_JOBS ?= 6
 
-bench:
+bench: $(ECO_DESIGN)
 	signoff run signoff/ffe_half.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 	signoff run signoff/txffe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/txffe_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 early: build/ffe_half/placed.def build/txffe/synth.v
 	signoff run signoff/ffe_half.toml --early build/ffe_half/placed.def

@@ -151,7 +151,8 @@ signoff: signoff-ffe_half scan-ffe_half $$(SIGNOFF_TOP)
 signoff-ffe_half: build/ffe_half/final.gds $(VIEWS)
 	signoff run signoff/ffe_half.toml -j 4
 
-scan-ffe_half: signoff-ffe_half $(CHECKS_DIR)/scan/ffe_half.ok
+scan-ffe_half: signoff-ffe_half
+	$(MAKE) $(CHECKS_DIR)/scan/ffe_half.ok
 
 clean:
 	rm -rf build/ffe_half build/txffe build/signoff

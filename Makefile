@@ -32,9 +32,10 @@ build/%/synth.v: designs/%.json constraints/%.sdc tools/synth.tcl $$(call rtl_fi
 	grep -E "^(cells|registers|area|worst slack)" $(@D)/synth_results.txt
 
 # floorplan and global placement, in the stock flow with this project's hooks
+# The stock flow's steps run one at a time, also under make -j.
 orfs_dir = build/$(1)/orfs
 results_dir = $(call orfs_dir,$(1))/results/asap7/$(1)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(call orfs_dir,$(1)) \
 	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	-o $(CURDIR)/$(call results_dir,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results_dir,$(1))/1_2_yosys.sdc

@@ -55,7 +55,7 @@ build/txffe_eco/final.def: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-gds
 	cp $(ECO_RESULTS)/6_final.gds build/txffe_eco/final.gds
 	cp $(ECO_RESULTS)/6_final.def $@
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/txffe/config.mk WORK_HOME=$(CURDIR)/build/txffe_eco/orfs \
 	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 

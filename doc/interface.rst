@@ -111,10 +111,10 @@ that is high on E5 or on any later edge is taken, whether it was raised
 during the reset or held high through it:
 
 ========================================== ===========================
-``reg_req`` high                           R0
+``reg_req``                                R0
 ========================================== ===========================
-held through the reset, or first high on   E5
-A1 to E5
+held through the reset, or raised during   E5
+it or before E6 and high on E4 or E5
 first high on E6 or later                  the first edge that samples
                                            it high
 ========================================== ===========================
@@ -127,8 +127,9 @@ a request on E3 and E4 and takes it on the first edge out of reset.
 Release 1.0 did the same for a request first seen on E3 or E4.
 
 From R0 on, the counts above hold for the first request as for any other,
-provided that the core is out of reset at R0 and that no access interrupted
-by the reset is still open in the core. With the core in reset across the
+provided that the core's synchronous reset has ended at R0, which it does on
+the fourth ``core_clk`` edge after ``core_rst_n`` is released, and that no
+access interrupted by the reset is still open in the core. With the core in reset across the
 release, the request is taken on its R0 and carried out, and acknowledged
 once, after the core's reset ends. An access still open in the core when the front end's
 request level falls ends without an acknowledge, and a request taken after

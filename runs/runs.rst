@@ -39,4 +39,7 @@ ffe_half route trials 3217c5b  global n/a      n/a      n/a  25 / 3   n/a n/a   
 ffe_half sign-off 5   3217c5b  route  +6.3     0        +9.3 25 / 3   0   3,621      closing.rst
 ffe_half release 1.0  b29c5ad  route  +6.3     0        +9.3 25 / 3   0   3,621      closing.rst
 txffe release 1.0     b29c5ad  route  +14.0    0        +7.6 1 / 1    0   66,681     closing.rst
+ffe_half release 1.1  58105bb  route  +6.3     0        +9.3 25 / 3   0   3,621      eco_front_reset.rst
+txffe release 1.1     58105bb  route  +14.0    0        +7.6 1 / 1    0   66,681     eco_front_reset.rst
+txffe_eco release 1.1 58105bb  ECO    +14.0    0        +7.6 0        0   66,681     eco_front_reset.rst
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================

@@ -168,9 +168,10 @@ Open:
   reset synchronizer's recovery time of an edge, and for the acknowledge's
   latency when the core's reset ends after R0 it uses its own bound, since
   the specification gives no count.
-- CI now also runs the patched copy's testbench, coverage and mutants. A dry
-  run of `.ci/run` took 27 minutes on a machine loaded by a sign-off run,
-  against an aim of 20.
+- CI now also runs the patched copy's testbench, coverage and mutants. Dry
+  runs of `.ci/run` from a clean clone took 24 minutes on a quiet machine
+  (commit 5775e9c) and 27 beside a sign-off run, over the aim of 20. Most of
+  the time is the mutants check of the three configurations.
 
 ## Layout of the repository
 

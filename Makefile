@@ -18,13 +18,22 @@ SLOW_LIBS := $(filter-out %FAKE.lib,$(foreach vt,$(VTS),$(wildcard $(PLATFORM_DI
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+# configurations: release 1.x's levels (ffe_half, txffe) and the 112.5 GBd grade's
+# (ffe_half_g112, txffe_g112), each a level's module, constraints and hook scripts in its own settings
+level = $(or $(LEVEL_$(1)),$(1))
+level_sdc = constraints/$(call level,$(1)).sdc
+design_json = $(or $(DESIGN_JSON_$(1)),designs/$(1).json)
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)) 2> /dev/null)
+# core_clk's func period in ps, from the configuration's flow settings; synthesis may take
+# another one (SYNTH_PERIOD_PS_name)
+period_ps = $(or $(shell sed -n 's/^export CORE_PERIOD_PS = //p' flow/$(1)/config.mk),$(error no CORE_PERIOD_PS in flow/$(1)/config.mk))
+synth_period_ps = $(or $(SYNTH_PERIOD_PS_$(1)),$(call period_ps,$(1)))
 
 # synthesis
-build/%/synth.v: designs/%.json constraints/%.sdc tools/synth.tcl $$(call rtl_files,$$*)
+build/%/synth.v: $$(call design_json,$$*) $$(call level_sdc,$$*) tools/synth.tcl $$(call rtl_files,$$*)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)/stages
-	DESIGN=$* SYNTH_DIR=$(@D) SDC_FILE=constraints/$*.sdc \
+	DESIGN=$(call level,$*) SYNTH_DIR=$(@D) SDC_FILE=$(call level_sdc,$*) CORE_PERIOD_PS=$(call synth_period_ps,$*) \
 	RTL_FILES="$(call rtl_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS_$*)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) \
@@ -40,11 +49,12 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	-o $(CURDIR)/$(call results_dir,$(1))/1_2_yosys.v -o $(CURDIR)/$(call results_dir,$(1))/1_2_yosys.sdc
 
-build/%/placed.def: build/%/synth.v constraints/%.sdc flow/%/config.mk $$(wildcard flow/$$*/*.tcl) flow/common/scan.tcl flow/common/checks.tcl flow/common/write_views.tcl
+build/%/placed.def: build/%/synth.v $$(call level_sdc,$$*) flow/%/config.mk $$(sort $$(wildcard flow/$$*/*.tcl flow/$$(call level,$$*)/*.tcl flow/$$(call level,$$*)/config.mk)) \
+		flow/common/scan.tcl flow/common/checks.tcl flow/common/write_views.tcl
 	rm -rf $(call orfs_dir,$*)
 	mkdir -p $(call results_dir,$*)
 	cp build/$*/synth.v $(call results_dir,$*)/1_2_yosys.v
-	cp constraints/$*.sdc $(call results_dir,$*)/1_2_yosys.sdc
+	cp $(call level_sdc,$*) $(call results_dir,$*)/1_2_yosys.sdc
 	$(call ORFS,$*) $(CURDIR)/$(call results_dir,$*)/3_3_place_gp.odb
 	python3 scripts/check_flow_log.py $(call orfs_dir,$*)/logs/asap7/$*/base
 	ODB=$(call results_dir,$*)/2_floorplan.odb DEF=build/$*/floorplan.def $(ROUTER) flow/common/write_views.tcl
@@ -54,7 +64,7 @@ build/%/placed.def: build/%/synth.v constraints/%.sdc flow/%/config.mk $$(wildca
 # clock tree, routing, fill and the final database, from the placement on
 late_stages = $(addprefix $(CURDIR)/$(call results_dir,$(1))/,4_* 5_* 6_*)
 
-build/%/final.def: build/%/placed.def flow/%/pre_cts.tcl flow/%/post_cts.tcl
+build/%/final.def: build/%/placed.def flow/$$(call level,$$*)/pre_cts.tcl flow/$$(call level,$$*)/post_cts.tcl
 	rm -f $(call late_stages,$*)
 	$(call ORFS,$*) $(CURDIR)/$(call results_dir,$*)/6_final.gds
 	cp $(call results_dir,$*)/6_final.gds build/$*/final.gds
@@ -63,32 +73,37 @@ build/%/final.def: build/%/placed.def flow/%/pre_cts.tcl flow/%/post_cts.tcl
 build/%/final.gds: build/%/final.def
 	test -f $@
 
-# timing views of the partition, one corner a session, and its abstract
-VIEW_DIR := build/ffe_half/views
+# timing views of a partition configuration, one corner a session, and its abstract, in
+# build/CONFIGURATION/views
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 view_libs = $(filter-out %FAKE.lib %_250407.lib.gz,$(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*)))
-VIEWS := $(VIEW_DIR)/ffe_half.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ffe_half_$(word 1,$(subst :, ,$(corner))).lib)
+views_of = build/$(1)/views/ffe_half.lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/ffe_half_$(word 1,$(subst :, ,$(corner))).lib)
+VIEW_DIR := build/ffe_half/views
+VIEWS := $(call views_of,ffe_half)
 
-$(VIEW_DIR)/view.sdc: constraints/ffe_half.sdc
+build/%/views/view.sdc: constraints/ffe_half.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(VIEW_DIR)/ffe_half.lef: build/ffe_half/final.def flow/common/abstract.tcl
+build/%/views/ffe_half.lef: build/%/final.def flow/common/abstract.tcl
 	mkdir -p $(@D)
-	ODB=$(call results_dir,ffe_half)/6_final.odb LEF=$@ $(ROUTER) flow/common/abstract.tcl > $(@D)/abstract.log 2>&1 \
+	ODB=$(call results_dir,$*)/6_final.odb LEF=$@ $(ROUTER) flow/common/abstract.tcl > $(@D)/abstract.log 2>&1 \
 		|| (tail -20 $(@D)/abstract.log; exit 1)
 
-$(VIEW_DIR)/ffe_half_%.lib: build/ffe_half/final.def $(VIEW_DIR)/view.sdc flow/common/timing_view.tcl
-	mkdir -p $(@D)
-	ODB=$(call results_dir,ffe_half)/6_final.odb SPEF=$(call results_dir,ffe_half)/6_final.spef SDC=$(VIEW_DIR)/view.sdc \
-	LIBS="$(call view_libs,$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS))))" LIBRARY=$@ VIEW=ffe_half_$* \
-	$(ROUTER) flow/common/timing_view.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+define corner_view
+build/%/views/ffe_half_$(1).lib: build/%/final.def build/%/views/view.sdc flow/common/timing_view.tcl
+	mkdir -p $$(@D)
+	ODB=$$(call results_dir,$$*)/6_final.odb SPEF=$$(call results_dir,$$*)/6_final.spef SDC=$$(@D)/view.sdc \
+	CORE_PERIOD_PS=$$(call period_ps,$$*) LIBS="$$(call view_libs,$(2))" LIBRARY=$$@ VIEW=ffe_half_$(1) \
+	$$(ROUTER) flow/common/timing_view.tcl > $$(@D)/$(1).log 2>&1 || (tail -20 $$(@D)/$(1).log; exit 1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))
 
 include flow/handoff.mk
 include eco/eco.mk
 
 build/%/placed_timing.rpt: build/%/placed.def
-	ODB=$(call results_dir,$*)/3_3_place_gp.odb SDC=constraints/$*.sdc LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
+	ODB=$(call results_dir,$*)/3_3_place_gp.odb SDC=$(call level_sdc,$*) CORE_PERIOD_PS=$(call period_ps,$*) LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
 	REPORT=$@.tmp $(ROUTER) flow/common/report_timing.tcl
 	mv $@.tmp $@
 
@@ -98,7 +113,7 @@ build/%/floorplan.ok: build/%/placed.def scripts/check_floorplan.py
 	touch $@
 
 build/%/equiv.ok: build/%/placed.def tools/equiv.sh
-	DESIGN=$* RTL_FILES="$(call rtl_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
+	DESIGN=$(call level,$*) RTL_FILES="$(call rtl_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
 	CLOCKS="$(or $(EQUIV_CLOCKS_$*),core_clk)" THREADS=$(THREADS) $(EQUIVALENCE) build/$*/placed.v build/$*/stages build/$*/equiv
 	touch $@
 

@@ -5,7 +5,17 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-set period [dict get {flow 903 views 903 func 903 shift 10000} $mode]
+
+# core_clk's func period in ps, one variable for each configuration (903 for releases 1.0 and
+# 1.1, 853 for the 112.5 GBd grade): sign-off sets it with each mode, the flow in its settings.
+if {[info exists ::CORE_PERIOD_PS]} {
+    set func_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+} else {
+    error "CORE_PERIOD_PS, core_clk's func period in ps, is not set"
+}
+set period [expr {$mode eq "shift" ? 10000 : $func_period}]
 
 # core_clk, in ps
 create_clock -name core_clk -period $period [get_ports core_clk]

@@ -8,8 +8,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# core_clk's func period in ps, one variable for each configuration (903 for releases 1.0 and
+# 1.1, 853 for the 112.5 GBd grade): sign-off sets it with each mode, the flow in its settings.
+if {[info exists ::CORE_PERIOD_PS]} {
+    set func_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+} else {
+    error "CORE_PERIOD_PS, core_clk's func period in ps, is not set"
+}
+# The crossing and reset bounds are one func period of core_clk, rounded down to 10 ps
+# (900 ps at 903, 850 ps at 853), in both modes.
+set crossing_bound [expr {10 * int($func_period / 10)}]
+
 # core_clk
-set core_period [expr {$shift ? 10000 : 903}]
+set core_period [expr {$shift ? 10000 : $func_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -118,7 +131,7 @@ for {set half 0} {$half < 8} {incr half} {
 # Each reset enters a synchronizer with asynchronous assertion, so only the arrival
 # at its first stage is bounded and hold does not apply.
 foreach port {core_rst_n cap_rst_n reg_rst_n} {
-    set_max_delay 900 -ignore_clock_latency -from [get_ports $port]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports $port]
     set_false_path -hold -from [get_ports $port]
 }
 
@@ -126,16 +139,16 @@ foreach port {core_rst_n cap_rst_n reg_rst_n} {
 # The request and acknowledge levels pass two-flop synchronizers, and address, data and
 # read data are held from before the level changes until after it is seen. The bound keeps
 # the held bits settled within one core cycle, well before the third core edge uses them.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # capture crossing
 # arm, done and the capture side's reset state are levels through two-flop synchronizers.
 # The capture memory is read on core_clk only while done is seen high, long after its
 # last write on cap_clk.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks cap_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cap_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cap_clk] -to [get_clocks core_clk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cap_clk]

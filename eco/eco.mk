@@ -21,7 +21,7 @@ eco-sources: $(ECO_DESIGN)
 build/txffe_eco/synth.v: $(ECO_DESIGN) constraints/txffe.sdc tools/synth.tcl
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)/stages
-	DESIGN=txffe SYNTH_DIR=$(@D) SDC_FILE=constraints/txffe.sdc \
+	DESIGN=txffe SYNTH_DIR=$(@D) SDC_FILE=constraints/txffe.sdc CORE_PERIOD_PS=$(call period_ps,txffe) \
 	RTL_FILES="$(call eco_files)" BLACKBOXES="$(BLACKBOXES_txffe)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS_txffe)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) \
@@ -38,7 +38,7 @@ $(ECO_RESULTS)/6_1_fill.odb: build/txffe/final.def eco/eco.tcl $(PARTITION_FILES
 	rm -rf build/txffe_eco/orfs
 	mkdir -p $(@D) build/txffe_eco/reports
 	cp $(call results_dir,txffe)/6_1_fill.sdc $(@D)/6_1_fill.sdc
-	START_ODB=$(call results_dir,txffe)/6_final.odb OUT_ODB=$@.tmp SDC=constraints/txffe.sdc \
+	START_ODB=$(call results_dir,txffe)/6_final.odb OUT_ODB=$@.tmp SDC=constraints/txffe.sdc CORE_PERIOD_PS=$(call period_ps,txffe) \
 	SLOW_LIBS="$(call corner_libs,SS) $(PARTITION_VIEWS)/ffe_half_slow.lib $(MACRO_LIBS_txffe)" \
 	FAST_LIBS="$(call corner_libs,FF) $(PARTITION_VIEWS)/ffe_half_fast.lib $(MACRO_LIBS_txffe)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" ECO_GATE_CELL=$(ECO_GATE_CELL) \

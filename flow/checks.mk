@@ -1,8 +1,11 @@
 SIGNOFF_DIR ?= build/signoff
 CHECKS_DIR ?= build/checks
-# the top's sign-off run whose layout the checks read (txffe, or txffe_eco for the ECO), and the
-# four-state run's sources
+# the sign-off runs whose layouts the checks read (txffe, txffe_eco for the ECO or txffe_g112 for
+# the 112.5 GBd grade, with ffe_half or ffe_half_g112), and the four-state run's sources
 TOP_LEVEL ?= txffe
+HALF_LEVEL ?= ffe_half
+# core_clk's period in ps: the partition configuration's
+CHECK_PERIOD_PS = $(call period_ps,$(HALF_LEVEL))
 BENCH_FILES ?= tb/files.f
 
 level_netlist = $(SIGNOFF_DIR)/$(1)/layout/final.v
@@ -28,7 +31,7 @@ checks: $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS_DIR)/flat/$
 
 # flat timing, with the clock tree and the forwarded buses in the func sessions
 flat_session = MODE=$(word 1,$(subst _, ,$(2))) CORNER=$(word 2,$(subst _, ,$(2))) OUT_DIR=$(3) SDC=constraints/txffe.sdc \
-	TOP_NETLIST=$(call level_netlist,$(TOP_LEVEL)) HALF_NETLIST=$(call level_netlist,ffe_half) \
+	CORE_PERIOD_PS=$(CHECK_PERIOD_PS) TOP_NETLIST=$(call level_netlist,$(TOP_LEVEL)) HALF_NETLIST=$(call level_netlist,$(HALF_LEVEL)) \
 	TOP_SPEF=$(call level_spef,$(TOP_LEVEL),$(word 2,$(subst _, ,$(2)))) HALF_SPEF=$(1) \
 	LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,$(word 2,$(subst _, ,$(2)))) $(CHECK_MACRO_LIBS)" \
 	$(ROUTER) scripts/flat_timing.tcl
@@ -36,7 +39,7 @@ flat_session = MODE=$(word 1,$(subst _, ,$(2))) CORNER=$(word 2,$(subst _, ,$(2)
 $(CHECKS_DIR)/flat/%.ok: FORCE
 	rm -f $@
 	mkdir -p $(@D)
-	$(call flat_session,$(call level_spef,ffe_half,$(word 2,$(subst _, ,$*))),$*,$(@D)) > $(@D)/$*.log 2>&1 \
+	$(call flat_session,$(call level_spef,$(HALF_LEVEL),$(word 2,$(subst _, ,$*))),$*,$(@D)) > $(@D)/$*.log 2>&1 \
 		|| (grep -E "^(flat|clock_tree|skew_report|FAIL|Error)" $(@D)/$*.log; exit 1)
 	grep -E "^(flat|clock_tree) " $(@D)/$*.log
 	touch $@
@@ -49,20 +52,20 @@ $(CHECKS_DIR)/skew_report.txt: $(CHECKS_DIR)/flat/func_SS.ok $(CHECKS_DIR)/flat/
 $(CHECKS_DIR)/vt_share.ok: FORCE
 	rm -f $@
 	mkdir -p $(@D)
-	python3 scripts/vt_share.py --top txffe --level ffe_half=$(call level_netlist,ffe_half) --level txffe=$(call level_netlist,$(TOP_LEVEL))
+	python3 scripts/vt_share.py --top txffe --level ffe_half=$(call level_netlist,$(HALF_LEVEL)) --level txffe=$(call level_netlist,$(TOP_LEVEL))
 	touch $@
 
 $(CHECKS_DIR)/ir_sum.ok: FORCE
 	rm -f $@
 	mkdir -p $(@D)
-	python3 scripts/ir_sum.py ffe_half=$(call level_report,ffe_half) txffe=$(call level_report,$(TOP_LEVEL))
+	python3 scripts/ir_sum.py ffe_half=$(call level_report,$(HALF_LEVEL)) txffe=$(call level_report,$(TOP_LEVEL))
 	touch $@
 
 # scan shift through every chain
 SCAN_CHAINS_ffe_half := 4
 SCAN_CHAINS_txffe := 6
-SCAN_NETLISTS_ffe_half = $(call level_netlist,ffe_half)
-SCAN_NETLISTS_txffe = $(call level_netlist,$(TOP_LEVEL)) $(call level_netlist,ffe_half)
+SCAN_NETLISTS_ffe_half = $(call level_netlist,$(HALF_LEVEL))
+SCAN_NETLISTS_txffe = $(call level_netlist,$(TOP_LEVEL)) $(call level_netlist,$(HALF_LEVEL))
 scan_shift = python3 scripts/scan_shift/prepare.py --top $(1) $(foreach netlist,$(2),--netlist $(netlist)) \
 		$(foreach model,$(SCAN_MODELS),--model $(model)) --out $(3) \
 	&& $(SIMULATE) -f $(3)/files.f --top scan_tb -GCHAINS=$(SCAN_CHAINS_$(1)) -GFLOPS=$$(cat $(3)/flops) > $(3)/sim.log 2>&1; \

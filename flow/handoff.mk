@@ -1,26 +1,30 @@
-# the top's layout: release 1.0's, or the ECO's with HANDOFF_TOP=txffe_eco
+# the top's layout: release 1.0's, the ECO's with HANDOFF_TOP=txffe_eco, or the 112.5 GBd grade's
+# with HANDOFF_TOP=txffe_g112, which takes the grade's partition
 HANDOFF_TOP ?= txffe
-HANDOFF_DIR := build/handoff$(if $(filter txffe_eco,$(HANDOFF_TOP)),_eco)
+HANDOFF_HALF := $(if $(filter txffe_g112,$(HANDOFF_TOP)),ffe_half_g112,ffe_half)
+HANDOFF_DIR := build/handoff$(if $(filter txffe_eco,$(HANDOFF_TOP)),_eco)$(if $(filter txffe_g112,$(HANDOFF_TOP)),_g112)
+HANDOFF_VIEWS := build/$(HANDOFF_HALF)/views
+HANDOFF_PERIOD_PS = $(call period_ps,$(HANDOFF_HALF))
 top_build := build/$(HANDOFF_TOP)
-top_results = $(if $(filter txffe_eco,$(HANDOFF_TOP)),$(ECO_RESULTS),$(call results_dir,txffe))
-design_build = $(if $(filter txffe,$(1)),$(top_build),build/$(1))
-design_results = $(if $(filter txffe,$(1)),$(top_results),$(call results_dir,$(1)))
+top_results = $(if $(filter txffe_eco,$(HANDOFF_TOP)),$(ECO_RESULTS),$(call results_dir,$(HANDOFF_TOP)))
+design_build = $(if $(filter txffe,$(1)),$(top_build),build/$(HANDOFF_HALF))
+design_results = $(if $(filter txffe,$(1)),$(top_results),$(call results_dir,$(HANDOFF_HALF)))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_DESIGNS := txffe ffe_half
 
 # the partition's views are named slow, typical and fast
-partition_view = $(PARTITION_VIEWS)/ffe_half_$(word 1,$(subst :, ,$(filter %:$(1),$(VIEW_CORNERS)))).lib
+partition_view = $(HANDOFF_VIEWS)/ffe_half_$(word 1,$(subst :, ,$(filter %:$(1),$(VIEW_CORNERS)))).lib
 top_libs = $(call view_libs,$(1)) $(MACRO_LIBS_txffe) $(call partition_view,$(1))
 
-HANDOFF_VIEWS := $(foreach design,$(HANDOFF_DESIGNS),$(addprefix $(HANDOFF_DIR)/$(design),.gds .lef .v \
+HANDOFF_FILES := $(foreach design,$(HANDOFF_DESIGNS),$(addprefix $(HANDOFF_DIR)/$(design),.gds .lef .v \
 		$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))) \
 	$(addprefix $(HANDOFF_DIR)/txffe_,func.sdc shift.sdc pins.csv skew.txt)
 
 .PHONY: check-handoff fault-handoff
 handoff: fault-handoff
 
-check-handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
+check-handoff: $(HANDOFF_FILES) scripts/check_handoff.py
 	python3 scripts/check_handoff.py $(HANDOFF_DIR)
 
 # layouts and abstracts as built
@@ -32,7 +36,7 @@ $(HANDOFF_DIR)/txffe.lef: $(top_build)/txffe.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ffe_half.lef: $(PARTITION_VIEWS)/ffe_half.lef
+$(HANDOFF_DIR)/ffe_half.lef: $(HANDOFF_VIEWS)/ffe_half.lef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -52,14 +56,14 @@ $(HANDOFF_WORK)/view.sdc: constraints/txffe.sdc
 	grep -v set_driving_cell $< > $@
 
 $(HANDOFF_DIR)/txffe_%.lib: $(top_build)/final.def $(HANDOFF_DIR)/txffe_%.spef $(HANDOFF_WORK)/view.sdc $$(call partition_view,$$*) flow/common/timing_view.tcl
-	VIEW_MODE=flow ODB=$(top_results)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_$*.spef SDC=$(HANDOFF_WORK)/view.sdc \
+	VIEW_MODE=flow CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) ODB=$(top_results)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_$*.spef SDC=$(HANDOFF_WORK)/view.sdc \
 	LIBS="$(call top_libs,$*)" LIBRARY=$@ VIEW=txffe_$* \
 	$(ROUTER) flow/common/timing_view.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/view_$*.log; exit 1)
 
 # constraints of each mode with every value resolved
 $(HANDOFF_DIR)/txffe_%.sdc: $(top_build)/final.def $(HANDOFF_DIR)/txffe_SS.spef constraints/txffe.sdc flow/handoff/write_sdc.tcl \
 		$(call partition_view,SS) $(call partition_view,FF)
-	MODE=$* ODB=$(top_results)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_SS.spef SDC=constraints/txffe.sdc OUT=$@ \
+	MODE=$* CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) ODB=$(top_results)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_SS.spef SDC=constraints/txffe.sdc OUT=$@ \
 	CORNERS="SS FF" LIBS_SS="$(call top_libs,SS)" LIBS_FF="$(call top_libs,FF)" \
 	$(ROUTER) flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
 
@@ -72,7 +76,7 @@ $(HANDOFF_DIR)/txffe_pins.csv: $(top_build)/final.def flow/handoff/pin_order.tcl
 $(HANDOFF_WORK)/flat/skew_%.txt: $(foreach design,$(HANDOFF_DESIGNS),$(HANDOFF_DIR)/$(design).v $(HANDOFF_DIR)/$(design)_%.spef) \
 		constraints/txffe.sdc scripts/flat_timing.tcl scripts/clock_tree.tcl scripts/skew_report.tcl
 	mkdir -p $(@D)
-	MODE=func CORNER=$* OUT_DIR=$(@D) SDC=constraints/txffe.sdc \
+	MODE=func CORNER=$* OUT_DIR=$(@D) SDC=constraints/txffe.sdc CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) \
 	TOP_NETLIST=$(HANDOFF_DIR)/txffe.v HALF_NETLIST=$(HANDOFF_DIR)/ffe_half.v \
 	TOP_SPEF=$(HANDOFF_DIR)/txffe_$*.spef HALF_SPEF=$(HANDOFF_DIR)/ffe_half_$*.spef \
 	LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,$*) $(CHECK_MACRO_LIBS)" \

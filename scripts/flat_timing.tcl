@@ -80,6 +80,14 @@ set report $out/timing_${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 >> $report
 
+# optional: every endpoint that misses, one line each, for the measuring and closure records
+if {[info exists ::env(ENDPOINTS)]} {
+    report_checks -path_delay max -slack_max 0 -group_path_count 1000000 -format end \
+        > $out/endpoints_setup_${mode}_$corner.txt
+    report_checks -path_delay min -slack_max 0 -group_path_count 1000000 -format end \
+        > $out/endpoints_hold_${mode}_$corner.txt
+}
+
 puts [format "flat %-5s %-2s setup WNS %8.1f ps TNS %10.1f ps   hold WNS %8.1f ps TNS %10.1f ps" \
     $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 if {$setup_wns < 0} {

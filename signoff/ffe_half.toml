@@ -6,13 +6,16 @@ synth = "build/ffe_half/synth.v"
 def = "build/ffe_half/final.def"
 gds = "build/ffe_half/final.gds"
 
+# core_clk's func period in ps, which the constraints take
 [[mode]]
 name = "func"
 sdc = ["constraints/ffe_half.sdc"]
+vars = { CORE_PERIOD_PS = "903" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ffe_half.sdc"]
+vars = { CORE_PERIOD_PS = "903" }
 
 # forwarded bus, at the pins
 [[timing.port]]

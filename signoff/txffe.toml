@@ -7,13 +7,16 @@ synth = "build/txffe/synth.v"
 def = "build/txffe/final.def"
 gds = "build/txffe/final.gds"
 
+# core_clk's func period in ps, which the constraints take
 [[mode]]
 name = "func"
 sdc = ["constraints/txffe.sdc"]
+vars = { CORE_PERIOD_PS = "903" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/txffe.sdc"]
+vars = { CORE_PERIOD_PS = "903" }
 
 [timing]
 depth_derates = "The partitions' views already carry the 5% derates in their arcs, since they are written from a derated session. A second 5% on an arc of about 340 ps would use 34 ps of the 45 ps window, so the u_half instances get no further derate at the top."

@@ -8,6 +8,8 @@ export FLOW_COMMON = $(PROJECT_DIR)/flow/common
 # netlist and constraints
 export VERILOG_FILES = $(PROJECT_DIR)/build/ffe_half/synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/ffe_half.sdc
+# core_clk's func period in ps, which the constraints take
+export CORE_PERIOD_PS = 903
 
 # libraries
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -16,5 +16,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         set added [expr {$added + ([$scan getWidth] - [$master getWidth]) * [$master getHeight]}]
     }
 }
-set ::env(CORE_UTILIZATION) [expr {$::env(CORE_UTILIZATION) * double($area) / ($area + $added)}]
-puts "core utilization before the scan swap: $::env(CORE_UTILIZATION)"
+# A configuration that gives the die and core as boxes (DIE_AREA, CORE_AREA) keeps them as given.
+puts [format "cell area %.1f um2 before the scan swap, %.1f um2 after it" \
+    [expr {$area / 1e6}] [expr {($area + $added) / 1e6}]]
+if {[info exists ::env(CORE_UTILIZATION)] && $::env(CORE_UTILIZATION) ne ""} {
+    set ::env(CORE_UTILIZATION) [expr {$::env(CORE_UTILIZATION) * double($area) / ($area + $added)}]
+    puts "core utilization before the scan swap: $::env(CORE_UTILIZATION)"
+}

@@ -8,6 +8,8 @@ export FLOW_COMMON = $(PROJECT_DIR)/flow/common
 # netlist and constraints
 export VERILOG_FILES = $(PROJECT_DIR)/build/txffe/synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/txffe.sdc
+# core_clk's func period in ps, which the constraints take
+export CORE_PERIOD_PS = 903
 
 # libraries
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -101,6 +101,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(word 1,$(subst :, ,
 
 include flow/handoff.mk
 include eco/eco.mk
+include flow/grade.mk
 
 build/%/placed_timing.rpt: build/%/placed.def
 	ODB=$(call results_dir,$*)/3_3_place_gp.odb SDC=$(call level_sdc,$*) CORE_PERIOD_PS=$(call period_ps,$*) LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \

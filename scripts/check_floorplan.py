@@ -19,12 +19,29 @@ TARGETS = {
     },
 }
 
+# The 112.5 GBd grade keeps release 1.x's die and core as boxes, and its cell area after the
+# scan swap may not exceed release 1.x's (3,231.4 um2 in release 1.x's floorplan, 52.09% of the core).
+TARGETS["ffe_half_g112"] = dict(
+    TARGETS["ffe_half"],
+    boxes={"DIE_AREA": (0.0, 0.0, 52.015, 126.798), "CORE_AREA": (1.08, 1.08, 50.922, 125.55)},
+    max_area_um2=3231.4,
+)
+
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
 def read_settings(path):
+    """The exported settings of a flow configuration, through the files that it includes."""
+    path = pathlib.Path(path)
     settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
+    for line in path.read_text().splitlines():
+        include = re.match(r"\s*include\s+(.*)", line)
+        if include:
+            name = include.group(1).strip().replace("$(dir $(lastword $(MAKEFILE_LIST)))", f"{path.parent}/")
+            if "$" in name:
+                sys.exit(f"cannot follow the include in {path}: {line}")
+            settings.update(read_settings(name))
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
@@ -115,11 +132,18 @@ def check(args):
     failures = []
 
     # settings of the flow
-    expected = {
-        "CORE_UTILIZATION": target["utilization"][0],
-        "CORE_ASPECT_RATIO": target["aspect"][0],
-        "SCAN_CHAINS": target["chains"],
-    }
+    expected = {"SCAN_CHAINS": target["chains"]}
+    if "boxes" in target:
+        # die and core given as boxes, with no utilization to size them
+        if settings.get("CORE_UTILIZATION", ""):
+            failures.append(f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']}, not empty beside the boxes")
+        for key, box in target["boxes"].items():
+            given = tuple(float(v) for v in settings.get(key, "").split()) or None
+            if given != box:
+                failures.append(f"{key} is {settings.get(key)}, not {' '.join(str(v) for v in box)}")
+    else:
+        expected["CORE_UTILIZATION"] = target["utilization"][0]
+        expected["CORE_ASPECT_RATIO"] = target["aspect"][0]
     for key, value in expected.items():
         if float(settings.get(key, "nan")) != value:
             failures.append(f"{key} is {settings.get(key)}, not {value}")
@@ -133,16 +157,28 @@ def check(args):
     aspect, tolerance = target["aspect"]
     if abs(height / width - aspect) > tolerance:
         failures.append(f"core aspect {height / width:.3f}, not {aspect}")
-    def utilization(components):
+    def cell_area(components):
         area = 0.0
         for master, *_ in components.values():
             if not master.startswith(PHYSICAL) and not cells[master]["block"]:
                 w, h = cells[master]["size"]
                 area += w * h
-        return 100 * area / (width * height)
+        return area
 
-    planned = utilization(read_def(args.floorplan)[2])
+    def utilization(components):
+        return 100 * cell_area(components) / (width * height)
+
+    floorplan_die, _, floorplan_components, _, _ = read_def(args.floorplan)
+    planned_area = cell_area(floorplan_components)
+    planned = utilization(floorplan_components)
     placed = utilization(components)
+    if "boxes" in target:
+        if tuple(round(v, 3) for v in floorplan_die) != target["boxes"]["DIE_AREA"]:
+            failures.append(f"die {floorplan_die}, not {target['boxes']['DIE_AREA']}")
+        if tuple(round(v, 3) for v in core) != target["boxes"]["CORE_AREA"]:
+            failures.append(f"core {tuple(round(v, 3) for v in core)}, not {target['boxes']['CORE_AREA']}")
+        if planned_area > target["max_area_um2"]:
+            failures.append(f"cell area after the scan swap {planned_area:.1f} um2, over {target['max_area_um2']} um2")
     wanted, tolerance = target["utilization"]
     if abs(planned - wanted) > tolerance:
         failures.append(f"floorplan utilization {planned:.1f}%, not {wanted}% +/- {tolerance}")
@@ -251,6 +287,7 @@ def check(args):
         failures.append(f"chain lengths {lengths} are not balanced")
 
     print(f"{args.design}: core {width:.2f} x {height:.2f} um, aspect {height / width:.3f}, "
+          f"cell area after the scan swap {planned_area:.1f} um2, "
           f"utilization {planned:.1f}% planned and {placed:.1f}% placed, {len(scan)} scan flops in chains of {lengths}")
     for failure in failures:
         print(f"FAIL {failure}")

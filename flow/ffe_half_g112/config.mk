@@ -1,0 +1,16 @@
+# 112.5 GBd grade of the partition: release 1.x's settings at a core_clk period of 853 ps,
+# in release 1.x's die and core
+include $(dir $(lastword $(MAKEFILE_LIST)))../ffe_half/config.mk
+export DESIGN_NICKNAME = ffe_half_g112
+export CORE_PERIOD_PS = 853
+
+# netlist: release 1.x's synthesis (runs/g112_measure.rst)
+export VERILOG_FILES = $(PROJECT_DIR)/build/ffe_half_g112/synth.v
+
+# floorplan: release 1.x's boxes, so that the outline and every pin stay where they are
+export CORE_UTILIZATION =
+export DIE_AREA = 0 0 52.015 126.798
+export CORE_AREA = 1.08 1.08 50.922 125.55
+
+# repair: the time comes from threshold voltage first, then from sizes
+export SETUP_MOVE_SEQUENCE = vt_swap,unbuffer,swap

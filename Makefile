@@ -133,24 +133,38 @@ PICTURE_WIDTH_txffe := 900
 
 final: build/ffe_half/final.gds
 views: $(VIEWS)
-floorplan: build/ffe_half/floorplan.ok
+floorplan: build/ffe_half/floorplan.ok build/ffe_half_g112/floorplan.ok
 placement: build/ffe_half/placed_timing.rpt
 equiv: build/ffe_half/equiv.ok
 picture: doc/ffe_half_placement.png doc/ffe_half_layout.png doc/txffe_layout.png
 
-# sign-off in CI
-# Both levels run the same top testbench, so it is built and run once, at the top.
-# the bench builds take about 1 GB each; six at once leave room for the rest
-SIGNOFF_JOBS ?= 6
+# checks in CI, each configuration's in a job of its own, side by side under make -j
+# Both levels of a release run the same top testbench. Release 1.0's top runs its testbench and
+# coverage here and its mutants only in the whole sign-off, because its RTL and testbench are
+# frozen and release 1.1's patched copy of both, which differs in one line of each file it
+# patches, runs the mutants in txffe_eco. The grade has release 1.1's RTL and testbench, so CI
+# gives it the lock, design and early checks, and its testbench at 853 ps runs in the whole
+# sign-off.
+# the bench builds take about 1 GB each
+SIGNOFF_JOBS ?= 5
+CI_DIR := build/ci
+CI_BENCHES := ffe_half:lock,design,bench,coverage,mutants txffe:lock,design,bench,coverage \
+	txffe_eco:lock,design,bench,coverage,mutants ffe_half_g112:lock,design txffe_g112:lock,design
+ci_checks = $(word 2,$(subst :, ,$(filter $(1):%,$(CI_BENCHES))))
+CI_EARLY := ffe_half:build/ffe_half/placed.def txffe:build/txffe/synth.v \
+	ffe_half_g112:build/ffe_half_g112/placed.def txffe_g112:build/txffe_g112/synth.v
+ci_early = $(word 2,$(subst :, ,$(filter $(1):%,$(CI_EARLY))))
 
-bench: $(ECO_DESIGN)
-	signoff run signoff/ffe_half.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
-	signoff run signoff/txffe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
-	signoff run signoff/txffe_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+CI_BENCH_TARGETS := $(foreach entry,$(CI_BENCHES),bench-$(word 1,$(subst :, ,$(entry))))
+CI_EARLY_TARGETS := $(foreach entry,$(CI_EARLY),early-$(word 1,$(subst :, ,$(entry))))
+.PHONY: $(CI_BENCH_TARGETS) $(CI_EARLY_TARGETS)
+bench: $(CI_BENCH_TARGETS)
+$(CI_BENCH_TARGETS): bench-%: $(ECO_DESIGN) $(GRADE_DESIGNS)
+	signoff run signoff/$*.toml --only $(call ci_checks,$*) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$*
 
-early: build/ffe_half/placed.def build/txffe/synth.v
-	signoff run signoff/ffe_half.toml --early build/ffe_half/placed.def
-	signoff run signoff/txffe.toml --early build/txffe/synth.v
+early: $(CI_EARLY_TARGETS)
+$(CI_EARLY_TARGETS): early-%: $$(call ci_early,$$*)
+	signoff run signoff/$*.toml --early $<
 
 # reference model and the vectors it writes
 model-check:
@@ -159,7 +173,7 @@ model-check:
 	python3 model/gen_cases.py build/cases
 	diff -r build/cases tests/cases
 
-ci: model-check bench floorplan equiv early
+ci: model-check bench floorplan equiv early fault-floorplan-g112
 
 # full sign-off, partition first; the top's include names its own targets in SIGNOFF_TOP
 # (make -k signoff goes on past a level that fails)
@@ -172,4 +186,4 @@ scan-ffe_half: signoff-ffe_half
 	$(MAKE) $(CHECKS_DIR)/scan/ffe_half.ok
 
 clean:
-	rm -rf build/ffe_half build/txffe build/signoff
+	rm -rf build/ffe_half build/txffe build/txffe_eco build/eco build/ffe_half_g112 build/txffe_g112 build/signoff build/ci

@@ -51,13 +51,18 @@ grade-final: build/ffe_half_g112/final.gds $(GRADE_VIEWS) build/txffe_g112/final
 	build/txffe_g112/power_sources.toml build/txffe_g112/synth.v
 grade: grade-final
 
-# bad input of the floorplan check: the grade's floorplan with every scan flop at the largest
-# drive, which takes the cell area over release 1.x's
+# bad inputs of the floorplan check: the grade's floorplan with every scan flop at the largest
+# drive, which takes the cell area over release 1.x's, and its settings with a taller core
 fault-floorplan-g112: build/ffe_half_g112/floorplan.ok
 	mkdir -p $(FAULTS_DIR)
 	sed -E 's/ SDFHx[123]_ASAP7/ SDFHx4_ASAP7/' build/ffe_half_g112/floorplan.def > $(FAULTS_DIR)/ffe_half_g112_floorplan.def
 	$(call expect_failure,python3 scripts/check_floorplan.py --floorplan $(FAULTS_DIR)/ffe_half_g112_floorplan.def \
 		--def build/ffe_half_g112/placed.def --settings flow/ffe_half_g112/config.mk --design ffe_half_g112,$(FAULTS_DIR)/floorplan_g112.log,^FAIL.cell.area)
+	sed -E -e 's#^include .*#include flow/ffe_half/config.mk#' -e 's#^(export CORE_AREA = .*) 125.55$$#\1 126.0#' \
+		flow/ffe_half_g112/config.mk > $(FAULTS_DIR)/ffe_half_g112_config.mk
+	! cmp -s flow/ffe_half_g112/config.mk $(FAULTS_DIR)/ffe_half_g112_config.mk
+	$(call expect_failure,python3 scripts/check_floorplan.py --floorplan build/ffe_half_g112/floorplan.def \
+		--def build/ffe_half_g112/placed.def --settings $(FAULTS_DIR)/ffe_half_g112_config.mk --design ffe_half_g112,$(FAULTS_DIR)/floorplan_g112_boxes.log,^FAIL.CORE_AREA)
 
 # sign-off of the grade, partition first, and the project's own checks on its layouts
 .PHONY: signoff-ffe_half_g112 scan-ffe_half_g112 signoff-txffe_g112 own-checks-g112 handoff-g112

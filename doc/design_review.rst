@@ -4,9 +4,10 @@ Design review
 The plan was reviewed on the requirements and the plan alone, by working
 concrete cases through it. A second round of cases came later, from the same
 documents. R13 was found after release 1.0 and is fixed in release 1.1 by an
-ECO on the released layout. Each finding below names the failing case, its severity, the fix
-that the specification now carries, or the reason for none, and the test or
-run that covers it.
+ECO on the released layout. R14 to R17 came from the review of the plan for
+the 112.5 GBd grade of release 2.0. Each finding below names the failing
+case, its severity, the fix that the specification now carries, or the reason
+for none, and the test or run that covers it.
 
 ===== ======================================================== ======== ============================================================ ==============================================
 item  failing case                                             severity fix                                                          covered by
@@ -51,4 +52,21 @@ R13   a host that raises ``reg_req`` while ``reg_rst_n`` is    high     release 
       waits for ``reg_ack``, is never answered, because                 the first edge out of it is taken there; an access that the  ``core_clk`` and with the core in reset across
       release 1.0 takes a request only on a rising ``reg_req``          reset cut after the core carried it out is carried out       the release, which fails on release 1.0's
                                                                         again, as the interface document states                      RTL; sign-off of the ECO (``txffe_eco``)
+R14   the outline cannot take a larger netlist: one 4% larger  high     the grade's die and core are release 1.x's boxes, and its    floorplan check of ``ffe_half_g112`` in CI
+      at 853 ps gives a 52.96 x 129.16 um die, a 57.96 um               cell area after the scan swap stays at or below release      (``make floorplan``, with its bad inputs in
+      pitch and a top of about 469 x 286 um, so both outline            1.x's; time is found by threshold voltage first, and a cell  ``make fault-floorplan-g112``); sign-off's
+      goals fail and every bus pin moves                                is upsized only where area is given back                     frozen checks of both grade levels against
+                                                                                                                                     release 1.1
+R15   the slack that the grade needs was not known: every      medium   release 1.1's layouts timed flat at 853 ps, and the          the run record "112.5 GBd grade: release 1.1
+      register path loses exactly 50 ps at 853 ps, and the              partition synthesized at 853 ps, before any change           timed at 853 ps"
+      repair left many endpoints near its margin
+R16   numbers derived from the period left at 903 ps: the      low      one period variable for each configuration                   the grade's sign-off sdc and exceptions
+      top's 900 ps ``set_max_delay`` on the three reset ports           (``CORE_PERIOD_PS``), from which every such number is        checks; the specification's tables for both
+      and the crossings breaks the grade's 0.85 ns bound, and           derived; releases 1.0 and 1.1 keep 903 ps                    grades
+      the documents gave the DAC's setup and hold, the scan
+      budget and cycle times from 903 ps
+R17   testbench time at the faster clock: the runs paced by    low      the runs measured at 0.853 ns; the locked testbench stays    the grade's bench check; the run times in the
+      ``reg_clk`` and ``cap_clk`` simulate 1.059 times as many          as it is, and any pacing change goes through the grade's     grade's run record
+      ``core_clk`` edges, so the twelve runs go from about              design description
+      38 s to 40 s
 ===== ======================================================== ======== ============================================================ ==============================================

@@ -87,9 +87,10 @@ Sign-off reads each landing as points along the straps under it
 (``signoff/txffe_power.toml``, written by the flow). The static drop limit of
 3% is shared out as 2.5% at the top and 0.5% in each partition. The SRAMs are
 budgeted at 3.0 mW per ``fakeram_256x64``, 1.0 mW per ``fakeregfile_128x64``
-and 0.5 mW for the ``fakeram7_64x28``. Sign-off's power analysis of the
-testbench workload reads 3.1, 3.8 and 3.1 mW from their Liberty views, and the
-drop is judged at those figures.
+and 0.5 mW for the ``fakeram7_64x28``, and in the 112.5 GBd grade at 3.18,
+1.06 and 0.53 mW, scaled with the read clock. Sign-off's power analysis of
+the testbench workload reads 3.1, 3.8 and 3.1 mW from their Liberty views,
+and the drop is judged at those figures.
 
 Forwarded bus
 -------------
@@ -100,8 +101,11 @@ The sub-DAC samples the bus on the falling edge of ``fwd_clkN``, which comes
 45% to 55% of the period after the rising edge. At the block's pins the DAC
 therefore sees at least 0.45 x 903 - 45 = 361 ps of setup and, since the next
 change comes no earlier than 903 - 45 = 858 ps after the rising edge, at
-least 858 - 0.55 x 903 = 361 ps of hold. Routing from the pins to the sub-DAC
-must keep the bus and its clock matched within that. The two forwarded clocks
+least 858 - 0.55 x 903 = 361 ps of hold. In the 112.5 GBd grade, at 853 ps,
+the falling edge comes 384 to 469 ps after the rising edge, so the DAC sees
+at least 0.45 x 853 - 45 = 339 ps of setup and, with the next change no
+earlier than 808 ps, 808 - 0.55 x 853 = 339 ps of hold. Routing from the pins
+to the sub-DAC must keep the bus and its clock matched within that. The two forwarded clocks
 of one lane arrive within 60 ps of each other.
 
 Resets and clocks
@@ -141,6 +145,10 @@ views, netlists and parasitics are written from the final databases, not from
 a sign-off run. ``make handoff-eco`` writes the same views of release 1.1
 into ``build/handoff_eco``, with the top's from the ECO's database and the
 partition's unchanged, and fails unless its pin order equals release 1.0's.
+``make handoff-g112`` writes the 112.5 GBd grade's views into
+``build/handoff_g112`` from the grade's databases of both levels, with the
+same files, names and checks as below, and fails unless its pin order equals
+release 1.1's, which is release 1.0's as kept in ``runs/txffe_pins.csv``.
 
 ======================================= ==============================================================
 file                                    contents
@@ -204,12 +212,16 @@ Constraints
 -----------
 
 ``constraints/txffe.sdc`` serves both modes and selects one from the
-variable ``SIGNOFF_MODE``. ``txffe_func.sdc`` and ``txffe_shift.sdc`` are that
-file as read in each mode on the routed top, so they need neither the
-variable nor any script. Times are in ps and loads in fF. Port delays count
-from the mean clock arrival at the registers. In the written files this
-appears as ``-reference_pin`` on the register clock pin nearest the mean at
-both SS and FF, so the files apply to the delivered netlist.
+variable ``SIGNOFF_MODE``. It takes the ``func`` period of ``core_clk`` in ps
+from ``CORE_PERIOD_PS``, which is 903 for releases 1.0 and 1.1 and 853 for the
+112.5 GBd grade, and stops with an error when it is not set.
+``txffe_func.sdc`` and ``txffe_shift.sdc`` are that file as read in each mode
+on the routed top, so they need neither variable nor any script. The values
+below are release 1.x's, with the grade's in parentheses where they differ.
+Times are in ps and loads in fF. Port delays count from the mean clock
+arrival at the registers. In the written files this appears as
+``-reference_pin`` on the register clock pin nearest the mean at both SS and
+FF, so the files apply to the delivered netlist.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +233,7 @@ both SS and FF, so the files apply to the delivered netlist.
      - 0
      - 1
    * - ``core_clk``
-     - 903 ps
+     - 903 ps (853 ps)
      - 10 ns
    * - ``fwd_clk0`` to ``fwd_clk7``
      - generated on its port from ``core_clk``, divide by 1
@@ -242,7 +254,7 @@ both SS and FF, so the files apply to the delivered netlist.
      - 0.4 to 2.0 ns
      - 0 to 4.0 ns
    * - scan chains 0 to 3 and ``scan_en``, on ``core_clk``
-     - 0 to 451.5 ps
+     - 0 to 451.5 ps (0 to 426.5 ps), half a period
      - 0 to 4.0 ns
    * - scan chain 4, on ``cap_clk``
      - 0 to 2.0 ns
@@ -281,7 +293,8 @@ Each exception has this reason:
        forwarded clock at the pins, so both checks fall on the ``fwd_clkN``
        edge that leaves on the same ``core_clk`` edge as the data. That is the
        pairing that the sub-DAC sees.
-   * - ``set_max_delay 900 -ignore_clock_latency`` and no hold check from
+   * - ``set_max_delay 900 -ignore_clock_latency`` (850 in the grade, one
+       ``core_clk`` period rounded down to 10 ps) and no hold check from
        ``core_rst_n``, ``cap_rst_n`` and ``reg_rst_n``
      - both
      - Each reset enters a synchronizer with asynchronous assertion, so only
@@ -335,3 +348,26 @@ the eight partitions in order. Chain 4 is on ``cap_clk`` and chain 5 on
 ``reg_clk``. Shift at 100 MHz with ``scan_en`` high. The SDFH scan registers
 of ASAP7 have only an inverted output, so every chain inverts between
 neighbouring registers, and a pattern generator must allow for it.
+
+Speed grade 112.5 GBd
+---------------------
+
+Release 2.0 is the same block for lanes at 112.5 GBd, with ``core_clk`` and
+the forwarded clocks at 1.171875 GHz and timed at 853 ps. It drops into the
+same place in the chip as release 1.1, with the outline, pins and pin order
+given above. Sign-off's frozen check holds the ports, pins, pin order and
+outline of both grade levels to release 1.1's routed layouts. ``cap_clk``, ``reg_clk``, the shift mode, the
+reset lengths and the register port's behaviour do not change.
+
+The grade's top contains the grade's own partition layout
+(``ffe_half_g112``), which is the same module ``ffe_half`` laid out again at
+853 ps. Both hand-offs name the partition ``ffe_half`` in every view, so a
+release 1.x partition must not be put into a grade top, nor a grade partition
+into a release 1.x top. The views of one hand-off directory are used
+together.
+
+The SDC that a chip integrator receives with the grade is the grade's
+(``txffe_func.sdc`` and ``txffe_shift.sdc`` in ``build/handoff_g112``), with
+every value resolved at 853 ps, and the timing models and the skew report of
+that hand-off are made at the same period. The values that change with the
+period are given beside release 1.x's in `Forwarded bus`_ and `Constraints`_.

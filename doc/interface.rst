@@ -11,6 +11,7 @@ Top ports
 port                dir   width clock    notes
 =================== ===== ===== ======== ===================================================
 ``core_clk``        in    1              1.107 GHz, at the notch's inner corner
+                                         (1.171875 GHz in the 112.5 GBd grade)
 ``core_rst_n``      in    1     async    active low, at least 16 ``core_clk`` cycles
 ``cap_rst_n``       in    1     async    active low, at least 8 ``cap_clk`` cycles
 ``reg_rst_n``       in    1     async    active low, at least 8 ``reg_clk`` cycles

@@ -8,7 +8,8 @@ coefficients combine transmit pre-emphasis with the inter-symbol interference
 of an emulated channel, and forwards 48 8-bit samples per core cycle, with a
 forwarded clock, to each of eight sub-DACs. It is built in ASAP7 as a top level
 (``txffe``) that holds eight hardened copies of one half-lane partition
-(``ffe_half``).
+(``ffe_half``). Release 2.0 is a speed grade of the same design for lanes at
+112.5 GBd (`Speed grade 112.5 GBd`_).
 
 The ports and registers, and the rules for every request that can meet
 another on one address or resource, are given in the interface description
@@ -37,7 +38,8 @@ Symbols and framing
 A PAM4 symbol is a 2-bit level from 0 (lowest) to 3 (highest). A lane word
 holds 96 symbols, symbol i in bits 2i+1:2i, symbol 0 first in time. Every lane
 produces one lane word per core cycle, which is 96 symbols per lane per
-cycle at 1.107 GHz, or 106.25 GBd.
+cycle at 1.107 GHz, or 106.25 GBd, and at 1.171875 GHz, or 112.5 GBd, in the
+speed grade.
 
 Both partitions of a lane receive a 96-symbol input word. The even partition
 takes lane symbols 0 to 95 of word t. The odd partition takes lane symbols 1
@@ -248,9 +250,9 @@ it arms again. The reset state of the capture side is passed to the core as a
 level through a synchronizer. While it is asserted the core aborts any
 capture or pass in progress and holds ``arm`` low. After the core's own reset,
 and after the capture side's reset ends, the core keeps ``arm`` low for at
-least 32 core cycles (29 ns, more than 3 capture clock cycles and the
-synchronizer) and then waits for ``done`` low before it arms again. This is
-the minimum arm-low time.
+least 32 core cycles (29 ns, or 27 ns in the speed grade, more than 3 capture
+clock cycles and the synchronizer) and then waits for ``done`` low before it
+arms again. This is the minimum arm-low time.
 
 An adapter pass works on the capture of one lane, whose adapter must be
 enabled. For each tap k below ``NUM_TAPS`` whose update bit is set, it reads
@@ -272,14 +274,17 @@ passes until the taps settle.
 Clocks
 ------
 
-============================ ====================================================== ======== ===== =================================
-clock                        source                                                 func     shift use
-============================ ====================================================== ======== ===== =================================
-``core_clk``                 top port, notch's inner corner                         0.903 ns 10 ns all logic but the port front ends
-``fwd_clk0`` to ``fwd_clk7`` generated on the partitions' output ports, divide by 1 0.903 ns 10 ns forwarded bus
-``cap_clk``                  top port, left edge                                    4.0 ns   10 ns capture write side
-``reg_clk``                  top port, left edge                                    10.0 ns  10 ns register port front end
-============================ ====================================================== ======== ===== =================================
+============================ ====================================================== ========= ========= ===== =================================
+clock                        source                                                 func, 1.x func, 2.0 shift use
+============================ ====================================================== ========= ========= ===== =================================
+``core_clk``                 top port, notch's inner corner                         0.903 ns  0.853 ns  10 ns all logic but the port front ends
+``fwd_clk0`` to ``fwd_clk7`` generated on the partitions' output ports, divide by 1 0.903 ns  0.853 ns  10 ns forwarded bus
+``cap_clk``                  top port, left edge                                    4.0 ns    4.0 ns    10 ns capture write side
+``reg_clk``                  top port, left edge                                    10.0 ns   10.0 ns   10 ns register port front end
+============================ ====================================================== ========= ========= ===== =================================
+
+In the ``func`` columns, 1.x stands for releases 1.0 and 1.1, and 2.0 for the
+speed grade.
 
 ``core_clk``, ``cap_clk`` and ``reg_clk`` are asynchronous to each other in
 both modes. Setup uncertainty is 27 ps and hold uncertainty 8 ps on each. The
@@ -501,9 +506,10 @@ allows across. M8 stops 1 um short of the notch floor, since wide M8 needs
 ``core_clk`` pin on M5 ends 0.1 um below the notch floor, since a pin that
 touches the notch's edge is a short. The static
 IR-drop limit of 3% is shared out as 0.5% in the partition and 2.5% at the
-top, because the twelve pattern SRAMs draw 36 mW in one 42 um band of the
-arm. SRAM power is 3.0 mW per ``fakeram_256x64``, 1.0 mW per
-``fakeregfile_128x64`` and 0.5 mW for the ``fakeram7_64x28``.
+top, because the twelve pattern SRAMs draw 36 mW (38.2 mW in the speed grade)
+in one 42 um band of the arm. SRAM power is 3.0 mW per ``fakeram_256x64``,
+1.0 mW per ``fakeregfile_128x64`` and 0.5 mW for the ``fakeram7_64x28``. The
+speed grade scales these with the read clock to 3.18, 1.06 and 0.53 mW.
 
 Size
 ----
@@ -532,19 +538,19 @@ layout, against the plan's 234,000.
 Targets
 -------
 
-======================================================= =========================================
-target                                                  measured by
-======================================================= =========================================
-setup at SS, 0.63 V, 100 C, 5% OCV, 0.903 ns, 27 ps     sign-off at each level, flat timing script
-hold at SS and FF, 8 ps                                 sign-off at each level, flat timing script
-insertion at most 595 ps, skew at most 100 ps           own script, flat
-SLVT at most 28% of cells                               own script, each level and total
-latency at most 11 cycles, equal on all partitions      testbench figures
-96 symbols per lane per cycle                           testbench figure
-static IR drop at most 3% per rail                      sign-off at each level, and their sum
-bus within +/-45 ps of its ``fwd_clk``, high time       sign-off port budgets, skew report
+====================================================================== =========================================
+target                                                                 measured by
+====================================================================== =========================================
+setup at SS, 0.63 V, 100 C, 5% OCV, 0.903 ns (grade 0.853 ns), 27 ps   sign-off at each level, flat timing script
+hold at SS and FF, 8 ps                                                sign-off at each level, flat timing script
+insertion at most 595 ps, skew at most 100 ps                          own script, flat
+SLVT at most 28% of cells                                              own script, each level and total
+latency at most 11 cycles, equal on all partitions                     testbench figures
+96 symbols per lane per cycle                                          testbench figure
+static IR drop at most 3% per rail                                     sign-off at each level, and their sum
+bus within +/-45 ps of its ``fwd_clk``, high time                      sign-off port budgets, skew report
 45 to 55%, lane pair within 60 ps
-======================================================= =========================================
+====================================================================== =========================================
 
 RTL freeze
 ----------
@@ -568,3 +574,94 @@ and the testbench's are patches in ``eco/``, which the build applies to a
 copy of the sources, and the layout change is one gate ahead of the request
 sampler, placed, repaired and routed by a script on the routed database. The
 partitions do not change.
+
+Speed grade 112.5 GBd
+---------------------
+
+Release 2.0 is a speed grade of the block for lanes at 112.5 GBd. It is the
+same design at a faster clock, with release 1.1's RTL and cycle behaviour (the
+register front end's reset fix included) and release 1.x's outline,
+floorplan, pins and pin order, laid out again at the faster period so that it
+drops into the same place in the chip (Integration notes, Speed grade
+112.5 GBd). ``core_clk`` and ``fwd_clk0`` to ``fwd_clk7`` run at
+112.5 GBd / 96 = 1.171875 GHz, and the grade is signed off at a period of
+0.853 ns, which is 853.3 ps rounded down. ``cap_clk`` (4.0 ns), ``reg_clk``
+(10 ns) and the shift mode (10 ns) do not change. Releases 1.0 and 1.1 stay
+buildable from the same checkout with unchanged figures.
+
+The grade's configurations are ``ffe_half_g112`` and ``txffe_g112``, of the
+modules ``ffe_half`` and ``txffe``. Their flow settings include release 1.x's
+and override the period, the netlist, the partition's die and core and the
+setup repair moves, and the top's take the grade's partition views. Both are built from the patched copy of the sources
+that release 1.1 uses, so the frozen RTL stays as it is, and the grade must
+pass release 1.1's testbench unchanged.
+
+========================================= ====================================== ==============================================
+item                                      release 1.x                            release 2.0
+========================================= ====================================== ==============================================
+lane rate                                 106.25 GBd                             112.5 GBd
+``core_clk`` and ``fwd_clkN`` in ``func`` 1.107 GHz, 0.903 ns                    1.171875 GHz, 0.853 ns
+sources                                   frozen RTL (1.0), its patched copy     the patched copy of release 1.1
+                                          (1.1)
+partition netlist                         synthesized at 0.903 ns                release 1.x's
+top netlist                               synthesized at 0.903 ns, and release   synthesized from release 1.1's RTL at 0.853 ns
+                                          1.1's ECO on its routed layout
+partition core                            from the cell area at 52% and 2.5:1    release 1.x's box, 1.08 1.08 50.922 125.55 um
+partition die                             the core and a margin of 1.08 um       release 1.x's box, 0 0 52.015 126.798 um
+partition cell area after the scan swap   sets the core                          at most release 1.x's, 3,231.4 um2
+setup repair moves                        the flow's defaults, sizing included   threshold voltage swaps, buffer removal and
+                                                                                 pin swaps
+SRAM power for the static drop            3.0, 1.0 and 0.5 mW                    3.18, 1.06 and 0.53 mW
+configurations, each with its own limits  ``ffe_half``, ``txffe``,               ``ffe_half_g112``, ``txffe_g112``
+                                          ``txffe_eco`` (1.1)
+========================================= ====================================== ==============================================
+
+The ``func`` period of ``core_clk`` is one variable for each configuration,
+``CORE_PERIOD_PS`` (903 for releases 1.0 and 1.1, 853 for the grade). It is
+set in each configuration's flow settings and in the variables of each
+sign-off mode, and the constraints of both levels take it and stop with an
+error when it is missing. Every number that derives from the period follows
+from it:
+
+======================================================== ================================= ============= =============
+budget                                                   derivation                        at 903 ps     at 853 ps
+======================================================== ================================= ============= =============
+lane rate                                                96 symbols per core cycle         106.25 GBd    112.5 GBd
+``core_clk`` and ``fwd_clkN``                            lane rate / 96                    1.107 GHz     1.171875 GHz
+``set_max_delay`` on the crossings and the reset ports   one period, rounded down to 10 ps 900 ps        850 ps
+partition port budgets (inputs and ``scan_out``)         50% of the period                 451.5 ps      426.5 ps
+top scan budget in ``func`` (chains 0 to 3, ``scan_en``) half the period                   451.5 ps      426.5 ps
+falling edge of ``fwd_clkN``                             45 to 55% of the period           406 to 497 ps 384 to 469 ps
+sub-DAC setup and hold at the pins                       0.45 T - 45 ps                    361 ps        339 ps
+minimum arm-low time                                     32 ``core_clk`` cycles            29 ns         27 ns
+======================================================== ================================= ============= =============
+
+With T the period, a bus bit is stable from 45 ps after the rising edge of
+its ``fwd_clkN`` to 45 ps before the next one, and the sub-DAC samples on the
+falling edge, 0.45 T to 0.55 T after the rising edge. Its setup of
+0.45 T - 45 ps and its hold of (T - 45 ps) - 0.55 T are therefore equal.
+
+Every other target stands as for release 1.x:
+
+* setup at SS, and hold at SS and FF, in both modes, with 5% OCV, 27 ps of
+  setup uncertainty and 8 ps of hold uncertainty
+* ``core_clk`` insertion at most 595 ps to any partition register, and skew
+  at most 100 ps across the hierarchy
+* every bus bit within +/-45 ps of its ``fwd_clkN`` at the pins, at both
+  corners, a high time of 45 to 55%, and the two forwarded clocks of a lane
+  within 60 ps of each other
+* SLVT at most 28% of all cells over both levels
+* a latency of 8 core cycles with a spread of 0 over the eight partitions,
+  and 96 symbols per lane per cycle
+* static IR drop at most 3% per rail, summed over both levels, shared out as
+  0.5% in the partition and 2.5% at the top
+
+The partition keeps release 1.x's synthesized netlist. Synthesis at 853 ps
+gave 1.05% more cell area after the scan swap (3,265.0 against 3,231.2 um2),
+which the fixed outline at 52% cannot take. The grade's cell area after the
+scan swap may not exceed release 1.x's, 3,231.4 um2 as the floorplan check
+counts it, so that the partition pitch, the top's outline and every pin stay
+where they are. The time is found by threshold voltage first, because the VT
+variants of ASAP7 share footprints, and a cell is upsized only where area is
+given back elsewhere. The top is synthesized from release 1.1's RTL at
+853 ps.

@@ -12,5 +12,10 @@ export CORE_UTILIZATION =
 export DIE_AREA = 0 0 52.015 126.798
 export CORE_AREA = 1.08 1.08 50.922 125.55
 
-# repair: the time comes from threshold voltage first, then from sizes
+# placement: every output reads both tables, so the main table shares the tap table's band,
+# sized for their 154 um2 of registers at the placement density (runs/g112_layout.rst)
+export TABLE_REGISTERS = u_tables.*_table\[*
+export TABLE_BAND_ROWS = 60
+
+# repair: the time comes from threshold voltage first
 export SETUP_MOVE_SEQUENCE = vt_swap,unbuffer,swap

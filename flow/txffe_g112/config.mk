@@ -10,5 +10,5 @@ export CORE_PERIOD_PS = 853
 export VERILOG_FILES = $(PROJECT_DIR)/build/txffe_g112/synth.v
 export POWER_SOURCES_FILE = $(PROJECT_DIR)/build/txffe_g112/power_sources.toml
 
-# repair: the time comes from threshold voltage first, then from sizes
+# repair: the time comes from threshold voltage first
 export SETUP_MOVE_SEQUENCE = vt_swap,unbuffer,swap

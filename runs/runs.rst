@@ -17,6 +17,12 @@ threads. The overflow column gives the tracks over the adjusted capacity at
 the end of global routing, which detailed routing receives, and, where it was
 read, the first pass before timing repair ahead of it (first / final).
 
+The rows of the 112.5 GBd grade, from release 1.1 at 853 ps on, are timed at
+853 ps, and the others at 903 ps. The grade's layouts 1 and 2 were built with
+``make`` in a build folder that already held earlier stages, layout 1 at four
+threads and layout 2 at eight. Both levels of layout 2 came out with the
+same final DEFs as the release run's build at four threads.
+
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================
 run                   commit   stage  WNS (ps) TNS (ps) hold overflow DRC area (um2) record
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================
@@ -42,4 +48,10 @@ txffe release 1.0     b29c5ad  route  +14.0    0        +7.6 1 / 1    0   66,681
 ffe_half release 1.1  58105bb  route  +6.3     0        +9.3 25 / 3   0   3,621      eco_front_reset.rst
 txffe release 1.1     58105bb  route  +14.0    0        +7.6 1 / 1    0   66,681     eco_front_reset.rst
 txffe_eco release 1.1 58105bb  ECO    +14.0    0        +7.6 0        0   66,681     eco_front_reset.rst
+release 1.1 at 853 ps 63056d2  flat   -17.2    -275.7   +7.6 n/a      n/a n/a        g112_measure.rst
+ffe_half_g112 1       d024963  route  +6.2     0        +4.5 135/100  0   3,602      g112_layout.rst
+txffe_g112 1          d024963  route  +14.3    0        +8.7 1 / 1    0   66,680     g112_layout.rst
+ffe_half_g112 trials  d024963  global n/a      n/a      n/a  50 / 19  n/a n/a        g112_layout.rst
+ffe_half_g112 2       134c4bc  route  +8.2     0        +9.2 50 / 19  0   3,617      g112_layout.rst
+txffe_g112 2          134c4bc  route  +14.3    0        +7.8 1 / 1    0   66,668     g112_layout.rst
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================

@@ -54,4 +54,9 @@ txffe_g112 1          d024963  route  +14.3    0        +8.7 1 / 1    0   66,680
 ffe_half_g112 trials  d024963  global n/a      n/a      n/a  50 / 19  n/a n/a        g112_layout.rst
 ffe_half_g112 2       134c4bc  route  +8.2     0        +9.2 50 / 19  0   3,617      g112_layout.rst
 txffe_g112 2          134c4bc  route  +14.3    0        +7.8 1 / 1    0   66,668     g112_layout.rst
+ffe_half release 2.0  67c0f3f  route  +6.3     0        +9.3 25 / 3   0   3,621      g112_closing.rst
+txffe release 2.0     67c0f3f  route  +14.0    0        +7.6 1 / 1    0   66,681     g112_closing.rst
+txffe_eco release 2.0 67c0f3f  ECO    +14.0    0        +7.6 0        0   66,681     g112_closing.rst
+ffe_half_g112 2.0     67c0f3f  route  +8.2     0        +9.2 50 / 19  0   3,617      g112_closing.rst
+txffe_g112 2.0        67c0f3f  route  +14.3    0        +7.8 1 / 1    0   66,668     g112_closing.rst
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================

@@ -6,14 +6,77 @@ at 1.107 GHz (106.25 GBd), from PRBS generators or user patterns, and two
 half-lane partitions filter them with an eight-tap FIR into 48 8-bit samples
 each per cycle, forwarded with their own clock to the two sub-DACs of an
 interleaved DAC. The block is built in ASAP7 as a top level (`txffe`) with
-eight hardened partitions (`ffe_half`) and 15 SRAMs.
+eight hardened partitions (`ffe_half`) and 15 SRAMs. Release 2.0 adds a speed
+grade for lanes at 112.5 GBd, with the core clock at 1.171875 GHz: the same
+design, laid out again in the same outline and with the same pins.
 
 ![txffe layout](doc/txffe_layout.png)
 
 The picture is the routed top of release 1.0's run (commit b29c5ad), with the eight
 partitions along the bottom edge, the pattern memories along the top edge of
 the arm, and the notch at the upper right. Release 1.1 adds one gate to it. [The routed partition](doc/ffe_half_layout.png)
-and [its placement](doc/ffe_half_placement.png) are beside it.
+and [its placement](doc/ffe_half_placement.png) are beside it, with the
+grade's [routed top](doc/txffe_g112_layout.png) and [partition](doc/ffe_half_g112_layout.png)
+from commit 67c0f3f.
+
+## Release 2.0
+
+Release 2.0 is commit 67c0f3f. It is a speed grade of the block for lanes
+at 112.5 GBd: `core_clk` and `fwd_clk0` to `fwd_clk7` run at 112.5 / 96 =
+1.171875 GHz, and the grade is signed off at 853 ps. It has release 1.1's
+RTL and testbench and its cycle behaviour, and release 1.x's outline,
+floorplan, pins and pin order, so that it drops into the same place in the
+chip (specification, section Speed grade 112.5 GBd). Every other target of
+the specification stands. Its levels are the configurations `ffe_half_g112`
+and `txffe_g112`, whose flow settings include release 1.x's and whose sign-off
+configurations include their own locked limits. Releases 1.0 and 1.1 build
+from the same checkout with their recorded figures. Later commits change only
+the documents, the run records and the make rules that write the records.
+
+The work started from a report. Release 1.1's layouts, timed flat at 853 ps,
+failed on 86 endpoints by at most 17.2 ps (78 at the partition's edge 7, 6 at
+the top's edge 3 and 2 in the table builder), and the partition synthesized
+at 853 ps came out 1.05% larger after the scan swap than the fixed outline
+can take ([runs/g112_measure.rst](runs/g112_measure.rst)). The grade therefore
+keeps release 1.x's partition netlist, the top is synthesized at 853 ps, and
+setup repair at both levels may only swap threshold voltages, remove buffers
+and swap pins. Both levels met timing at the first layout with no cell
+up-sized, so no ECO stage was needed. The partition's global routing then
+ended 100 tracks over the adjusted capacity, traced to the main table's
+fan-out, and with both tables in the table band it ends 19 over, not 0
+([runs/g112_layout.rst](runs/g112_layout.rst)).
+
+The release run was made from a fresh clone with an empty build folder
+(`make -j4 THREADS=4 signoff`, which builds releases 1.0 and 1.1 and then the
+grade, runs the sign-off command on all five configurations and the project's
+own checks on release 1.0's, release 1.1's and the grade's layouts), with
+`make handoff-g112` after it ([runs/g112_closing.rst](runs/g112_closing.rst)).
+
+- The grade's partition `ffe_half_g112` is signed off: SIGNOFF PASS in the
+  whole run and in the release run (`--release`).
+- The grade's top `txffe_g112` is not signed off: SIGNOFF OPEN, 30 checks
+  passed, on the port buffer item alone, a `tool:` row in
+  [signoff/pending](signoff/pending) whose reason holds at the grade. Its
+  frozen check keeps release 1.1's ports, pins, pin order and outline, and
+  its levels and record checks passed.
+- The own checks pass on the grade's layouts at 853 ps. `make handoff-g112`
+  built and checked its 22 views, and its pin order equals release 1.1's.
+- Releases 1.0 and 1.1, rebuilt in the same run, gave their recorded
+  figures and the same final layouts: `ffe_half` SIGNOFF PASS, `txffe` and
+  `txffe_eco` SIGNOFF OPEN on the port buffer item alone.
+
+| grade target | limit | result at 853 ps |
+|---|---|---|
+| setup at SS, 0.853 ns | slack >= 0 | partition +8.2 ps (bus at its pins; +31.0 ps inside), top +14.3 ps, flat +8.1 ps |
+| hold at SS and FF | slack >= 0 | partition +9.2 ps, top +7.8 ps, flat +7.8 ps (FF) |
+| longest crossing or reset bound | <= 0.85 ns | 0.85 ns |
+| bus window, high time, lane pair | +/-45 ps, 45 to 55%, 60 ps | -25.6 to +36.9 ps, 50.79 to 51.44%, 50.9 ps |
+| insertion, skew | 595 ps, 100 ps | 307.7 ps, 24.4 ps |
+| SLVT share of all cells | <= 28% | 10.65% |
+| static IR drop, summed | <= 3% per rail | 2.38% VDD, 2.34% VSS |
+| partition cell area after the scan swap | <= release 1.x's 3,231.4 um2 | 3,231.4 um2 (release 1.x's netlist) |
+| outline, ports, pins, pin order | release 1.1's | equal (frozen check) |
+| latency, spread, symbols per cycle | 8, 0, 96 | 8, 0, 96 |
 
 ## Release 1.1
 
@@ -24,8 +87,9 @@ raised during the reset or held high through it. Release 1.0 took a request
 only on a rising `reg_req`, so a four-phase host that kept `reg_req` high
 through such a reset waited for `reg_ack` indefinitely (design review, R13).
 An access whose acknowledge the reset cut is now carried out a second time
-(Interface, Register port protocol). Nothing else changed. Later commits
-change only the documents and the run records.
+(Interface, Register port protocol). Nothing else changed. Later commits,
+up to release 2.0's work (from 63056d2 on), change only the documents and the
+run records.
 
 The change was made as an ECO on release 1.0's routed top. The frozen RTL,
 testbench and scripts are as they were, and `make` still builds release
@@ -96,34 +160,38 @@ excerpts of the four reports beside it, the table of runs in
 
 ## Targets and results
 
-All figures come from the release 1.1 run on commit 58105bb: sign-off
-figures from the whole runs of the partition and of the ECO, flat figures
-from the own checks on the ECO's layout (`make checks`, on sign-off's
+The release 1.x column comes from the release 1.1 run on commit 58105bb:
+sign-off figures from the whole runs of the partition and of the ECO, flat
+figures from the own checks on the ECO's layout (`make checks`, on sign-off's
 netlists and parasitics), and testbench figures from the ECO's run on the
 patched copy. Release 1.0's top, rebuilt in the same run, gave the same
 figures with one cell fewer, and its own testbench the same coverage and
-mutant figures.
+mutant figures. Release 2.0's run on commit 67c0f3f rebuilt both and gave
+the same figures again. The grade's column comes from release 2.0's run, in
+the same way from the runs of `ffe_half_g112` and `txffe_g112` and the own
+checks on their layouts.
 
-| target | limit | result | check |
-|---|---|---|---|
-| setup at SS, 5% OCV, 0.903 ns, 27 ps uncertainty | slack >= 0 | partition +6.3 ps (bus at its pins; +46.0 ps inside), top +14.0 ps, flat across both levels +6.2 ps | sign-off slack at each level; own flat timing |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | sign-off slack; own flat timing |
-| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | own flat timing |
-| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | own clock tree check, flat |
-| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | own clock tree check, flat |
-| bus against its fwd_clk, at the pins | +/-45 ps | -25.6 to +38.8 ps SS, -11.3 to +25.9 ps FF, all eight buses | own skew report, flat; the hand-off's report reads within 0.2 ps |
-| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | own skew report, flat |
-| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | own skew report, flat |
-| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | own VT share check |
-| static IR drop, both levels added, per rail | <= 3% | top 2.00% VDD and 1.97% VSS, partition 0.28% each, sum 2.28% and 2.25% | sign-off ir at each level; own sum. It rests on the SRAM powers that sign-off's power analysis takes from their typical Liberty views on the workload: 3.11 mW per 256x64, 3.78 mW per 128x64 and 3.11 mW for the 64x28, each above the budgets of 3.0, 1.0 and 0.5 mW, so the figure is an estimate on the high side |
-| cells | about 234,000 | 232,162 (24,194 a partition, 38,610 top) | own VT share count of the routed netlists |
-| outline | 130,200 um2 top, 6,600 um2 partition | 130,113.6 um2 and 6,595.4 um2 | sign-off goals |
-| pattern start to first sample | <= 11 cycles | 8 | testbench workload, FIGURE |
-| latency spread over the eight partitions | 0 cycles | 0 | testbench workload, FIGURE |
-| symbols per lane per cycle | 96 | 96 | testbench workload, FIGURE |
-| coverage of lines and branches | >= 90% | top 91.1% and 93.5%, partition 100% | sign-off coverage |
-| mutants caught | >= 85%, >= 70% in control | 30 of 30 and 20 of 20 at each level | sign-off mutants |
-| power at TT on the workload | none | top 171.0 mW, with 8.51 mW in each partition | sign-off power |
+| target | limit | release 1.x at 903 ps | grade at 853 ps | check |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 | partition +6.3 ps (bus at its pins; +46.0 ps inside), top +14.0 ps, flat across both levels +6.2 ps | partition +8.2 ps (bus; +31.0 ps inside), top +14.3 ps, flat +8.1 ps | sign-off slack at each level; own flat timing |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | partition +9.2 ps, top +7.8 ps, flat +7.8 ps (FF) | sign-off slack; own flat timing |
+| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | flat +535.8 ps setup (SS), +7.8 ps hold (FF) | own flat timing |
+| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | 307.7 ps SS, 194.4 ps FF | own clock tree check, flat |
+| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | 24.4 ps SS, 24.5 ps FF | own clock tree check, flat |
+| bus against its fwd_clk, at the pins | +/-45 ps | -25.6 to +38.8 ps SS, -11.3 to +25.9 ps FF, all eight buses | -25.6 to +36.9 ps SS, -11.3 to +23.7 ps FF | own skew report, flat; the hand-off's report reads within 0.2 ps |
+| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | 50.79 to 51.44% | own skew report, flat |
+| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | 50.9 ps SS, 28.8 ps FF | own skew report, flat |
+| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | 11.01% partition, 8.79% top, 10.65% total | own VT share check |
+| static IR drop, both levels added, per rail | <= 3% | top 2.00% VDD and 1.97% VSS, partition 0.28% each, sum 2.28% and 2.25% | top 2.11% VDD and 2.08% VSS, partition 0.27% and 0.26%, sum 2.38% and 2.34% | sign-off ir at each level; own sum. It rests on the SRAM powers that sign-off's power analysis takes from their typical Liberty views on the workload: 3.11 mW per 256x64, 3.78 mW per 128x64 and 3.11 mW for the 64x28 in release 1.x, each above the budgets, so the figure is an estimate on the high side |
+| cells | about 234,000 | 232,162 (24,194 a partition, 38,610 top) | 232,698 (24,293 a partition, 38,354 top) | own VT share count of the routed netlists |
+| partition cell area after the scan swap | grade: at most release 1.x's | 3,231.4 um2 (52.1%) | 3,231.4 um2 (52.1%) | own floorplan check |
+| outline | 130,200 um2 top, 6,600 um2 partition | 130,113.6 um2 and 6,595.4 um2 | the same, ports, pins and pin order equal release 1.1's | sign-off goals and the grade's frozen check |
+| pattern start to first sample | <= 11 cycles (grade: 8) | 8 | 8 | testbench workload, FIGURE |
+| latency spread over the eight partitions | 0 cycles | 0 | 0 | testbench workload, FIGURE |
+| symbols per lane per cycle | 96 | 96 | 96 | testbench workload, FIGURE |
+| coverage of lines and branches | >= 90% | top 91.1% and 93.5%, partition 100% | top 91.4% and 93.5%, partition 100% | sign-off coverage |
+| mutants caught | >= 85%, >= 70% in control | 30 of 30 and 20 of 20 at each level | 30 of 30 and 20 of 20 at each level | sign-off mutants |
+| power at TT on the workload | none | top 171.0 mW, with 8.51 mW in each partition | top 181.6 mW, with 9.13 mW in each partition | sign-off power |
 
 The die is L-shaped, with a bounding box of 461.592 x 281.880 um (130,113.6
 um2, within the outline of 130,200 um2 in the limits) and 106,684.6 um2 less
@@ -149,29 +217,39 @@ Closed since the first full pass (commit 1bfd4db):
   is taken in release 1.1 (ECO, [runs/eco_front_reset.rst](runs/eco_front_reset.rst)).
   `reg_ack` on the first two edges of that reset, for a transfer that the
   core had carried out, is now tested.
+- CI is back within its aim of 20 minutes (15.9 minutes in a dry run beside
+  two sign-off runs), with each configuration's checks in a job of their own
+  and release 1.0's mutants left to the whole sign-off (see Continuous
+  integration).
 
-Open:
+Open, in both grades unless named:
 
-- The top's port buffer item, a `tool:` row, as above.
-- Global routing of the partition ends 3 tracks over the adjusted capacity
-  on 3 gcell edges, not 0, at the lower edge of the table band. Each edge
-  still has free tracks, and detailed routing ends with no violation. The
-  top's global routing ends 1 track over on 1 gcell edge, also with free
-  tracks and no violation after detailed routing.
+- The top's port buffer item, a `tool:` row at `txffe`, `txffe_eco` and
+  `txffe_g112`, as above. Its reason is true at the grade, whose partition
+  drives every bus pin from its own BUFx4 port buffer, and the grade
+  partition's own item passes.
+- Global routing of the grade's partition ends 19 tracks over the adjusted
+  capacity on 19 gcell edges, not 0 (release 1.x's: 3 on 3). Every edge still
+  has free tracks, and detailed routing ends with no violation. The rest is
+  table fan-out on the vertical layers M3 and M5. A lower M5 reserve took it
+  to 1 to 7 tracks but lowers the margin rather than the demand, and output
+  columns under their own table copies were not tried
+  ([runs/g112_layout.rst](runs/g112_layout.rst)). The top's global routing
+  ends 1 track over on 1 gcell edge in both grades, also with free tracks
+  and no violation after detailed routing.
 - The SRAMs' timing and power views are typical only, so the paths into and
   out of them, their power and the drop that rests on it are estimates.
-- The 12 testbench runs take 36 to 39 s together on a quiet machine, and 44
-  to 47 s in runs beside other jobs, over the 40 s that keeps the netlist
-  and mutant runs short. The margin is thin, at both levels and on the
-  patched copy.
-- Release 1.1's testbench does not place a `reg_rst_n` release within the
-  reset synchronizer's recovery time of an edge, and for the acknowledge's
-  latency when the core's reset ends after R0 it uses its own bound, since
-  the specification gives no count.
-- CI now also runs the patched copy's testbench, coverage and mutants. Dry
-  runs of `.ci/run` from a clean clone took 24 minutes on a quiet machine
-  (commit 5775e9c) and 27 beside a sign-off run, over the aim of 20. Most of
-  the time is the mutants check of the three configurations.
+- The 12 testbench runs at 853 ps took 37.8 s together (the sum of the
+  simulator's wall times) on a quiet machine, against 30.1 s for release
+  1.1 at 903 ps in the same hour, and 40 to 51 s in runs beside other jobs,
+  which the sign-off command notes as over the 40 s that keeps the netlist
+  and mutant runs short. No pacing change was made.
+- The grade's narrowest margins are the top's hold at FF, +7.8 ps on the
+  capture chain's scan input, and the partition's bus at its pins, +8.2 ps.
+- Release 1.1's testbench, which the grade runs unchanged, does not place a
+  `reg_rst_n` release within the reset synchronizer's recovery time of an
+  edge, and for the acknowledge's latency when the core's reset ends after R0
+  it uses its own bound, since the specification gives no count.
 
 ## Layout of the repository
 
@@ -183,12 +261,28 @@ Open:
 | model/ | bit-exact reference model in Python |
 | tb/ | self-checking top-level testbench |
 | tests/cases/ | vectors written by the model, with their generator |
-| constraints/ | SDC of both levels, modes func and shift |
-| flow/ | floorplan, power grid, placement, clock tree and routing settings and scripts |
+| constraints/ | SDC of both levels, modes func and shift, for both grades (`CORE_PERIOD_PS`) |
+| flow/ | floorplan, power grid, placement, clock tree and routing settings and scripts; the grade's settings in flow/ffe_half_g112, flow/txffe_g112 and its make rules in flow/grade.mk |
 | tools/ | the make include and scripts that name the synthesis, layout, simulation and equivalence tools, with their versions |
-| signoff/ | sign-off configuration and limits of both levels, and the list of open items |
+| signoff/ | sign-off configuration and limits of every configuration (both levels of release 1.x, the ECO, both levels of the grade), and the list of open items |
 | eco/ | release 1.1: the RTL and testbench patches, the ECO script on the routed top and its make rules |
 | runs/ | table of runs and records of the runs that decided something |
+
+## Continuous integration
+
+CI (`.ci/run`) installs what it uses and runs `make -j4 ci`, the checks that
+need no routed layout, each configuration's in a job of its own. A dry run of
+`.ci/run` from a clean clone of commit 134c4bc with an empty HOME passed in
+15.9 minutes beside two sign-off runs, within the aim of 20.
+
+| configuration | CI runs | left out of CI, and why |
+|---|---|---|
+| the reference model | its tests, and the vectors it writes compared with tests/cases | |
+| `ffe_half` | lock, design, testbench, coverage, mutants; flow through global placement with the floorplan check; equivalence of the placed netlist with the RTL; early sign-off of the placement | the checks of the routed layout, which `make signoff` runs |
+| `txffe` (release 1.0) | lock, design, testbench, coverage; early sign-off of the synthesized netlist | mutants, because its RTL and testbench are frozen and release 1.1's patched copy of both runs them in `txffe_eco`; `make signoff` runs them |
+| `txffe_eco` (release 1.1) | lock, design, testbench, coverage, mutants | early sign-off, because the ECO has no stage before its routed database, and the layout checks; `make signoff` runs them |
+| `ffe_half_g112` | lock, design; flow through global placement with the floorplan check (boxes, cell area after the scan swap, utilization) and its two bad inputs; early sign-off of the placement | testbench, coverage and mutants, because the grade has release 1.1's RTL and testbench, which `txffe_eco` runs at 903 ps; `make signoff` runs them at 853 ps |
+| `txffe_g112` | lock, design; early sign-off of the synthesized netlist | as for `ffe_half_g112` |
 
 ## Tools
 
@@ -200,13 +294,15 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 
 | command | what it does |
 |---|---|
-| `make ci` | the tests that CI runs: sign-off of the design, the testbench, its coverage and its mutants at both levels and on release 1.1's patched copy, the partition's flow through global placement with its checks, equivalence of that netlist with the RTL, and early sign-off of both levels |
+| `make ci` | the tests that CI runs, in the table below; `-j4` runs them side by side |
 | `make placement` | synthesis and placement of the partition |
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, then the ECO of release 1.1, the sign-off command on both levels and on the ECO, and the project's own checks (`make checks`) on release 1.0's and on the ECO's layouts, each also run once on a bad input (`make check-faults`); `-j3` runs the top's and the ECO's sign-off side by side |
-| `make checks` | the own checks on the last sign-off runs: flat timing in both modes at SS and FF, insertion and skew, the skew report, SLVT share, IR sum, scan shift through every chain, and a four-state run |
+| `make grade` | the grade's layouts of both levels to GDS, with the partition's views and the top's abstract (`make grade-placement` stops the partition at global placement, with its floorplan check) |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, then the ECO of release 1.1 and the grade's two levels, the sign-off command on all five configurations, and the project's own checks (`make checks`) on release 1.0's, the ECO's and the grade's layouts, those on release 1.0's also once on a bad input (`make check-faults`); `-j4` runs the configurations side by side |
+| `make checks` | the own checks on the last sign-off runs (`TOP_LEVEL` and `HALF_LEVEL` name the configurations, release 1.0's by default): flat timing in both modes at SS and FF, insertion and skew, the skew report, SLVT share, IR sum, scan shift through every chain, and a four-state run |
 | `make handoff` | the hand-off views of both levels into build/handoff from their routed databases (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes, pin order, skew report), with a check of every view that is also run once on a copy with one view emptied; see [doc/integration.rst](doc/integration.rst) |
 | `make eco` | release 1.1's layout: the patched copy of the sources in build/eco/src, its synthesis, and the ECO on release 1.0's routed top in build/txffe_eco |
 | `make handoff-eco` | the hand-off views of release 1.1 into build/handoff_eco, from the ECO's layout and the partition's, with the same checks and a check that the pin order equals release 1.0's (and that check's bad input) |
+| `make handoff-g112` | the hand-off views of the grade into build/handoff_g112, from both grade levels, with the same checks and a check that the pin order equals release 1.1's |
 | `make picture` | the layout pictures in doc/ |
 | `make excerpts RUN_COMMIT=C` | short excerpts of the last sign-off reports into runs/ |
 | `make handoff-record RUN_COMMIT=C` | the skew report and pin order of the last hand-off into runs/ |

@@ -217,8 +217,8 @@ Closed since the first full pass (commit 1bfd4db):
   is taken in release 1.1 (ECO, [runs/eco_front_reset.rst](runs/eco_front_reset.rst)).
   `reg_ack` on the first two edges of that reset, for a transfer that the
   core had carried out, is now tested.
-- CI is back within its aim of 20 minutes (15.9 minutes in a dry run beside
-  two sign-off runs), with each configuration's checks in a job of their own
+- CI is back within its aim of 20 minutes (9.0 minutes in a dry run on a
+  quiet machine, 15.9 beside two sign-off runs), with each configuration's checks in a job of their own
   and release 1.0's mutants left to the whole sign-off (see Continuous
   integration).
 
@@ -241,9 +241,10 @@ Open, in both grades unless named:
   out of them, their power and the drop that rests on it are estimates.
 - The 12 testbench runs at 853 ps took 37.8 s together (the sum of the
   simulator's wall times) on a quiet machine, against 30.1 s for release
-  1.1 at 903 ps in the same hour, and 40 to 51 s in runs beside other jobs,
-  which the sign-off command notes as over the 40 s that keeps the netlist
-  and mutant runs short. No pacing change was made.
+  1.1 at 903 ps in the same hour, and 34.3 s in the release run. Beside
+  other jobs the sign-off command noted 40 to 46 s for the grade, and 43 to
+  51 s for release 1.x's configurations in CI's parallel jobs, over the 40 s
+  that keeps the netlist and mutant runs short. No pacing change was made.
 - The grade's narrowest margins are the top's hold at FF, +7.8 ps on the
   capture chain's scan input, and the partition's bus at its pins, +8.2 ps.
 - Release 1.1's testbench, which the grade runs unchanged, does not place a
@@ -271,9 +272,10 @@ Open, in both grades unless named:
 ## Continuous integration
 
 CI (`.ci/run`) installs what it uses and runs `make -j4 ci`, the checks that
-need no routed layout, each configuration's in a job of its own. A dry run of
-`.ci/run` from a clean clone of commit 134c4bc with an empty HOME passed in
-15.9 minutes beside two sign-off runs, within the aim of 20.
+need no routed layout, each configuration's in a job of its own. Dry runs of
+`.ci/run` from a clean clone with an empty HOME passed in 9.0 minutes on a
+quiet machine (commit f90c74d) and in 15.9 minutes beside two sign-off runs
+(commit 134c4bc), within the aim of 20.
 
 | configuration | CI runs | left out of CI, and why |
 |---|---|---|

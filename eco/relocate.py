@@ -2,9 +2,9 @@
 import json
 import sys
 
-source, target, prefix = sys.argv[1:]
+source, target, prefix = sys.argv[1:4]
+moved = tuple(sys.argv[4:]) or ("rtl/", "tb/")
 design = json.load(open(source))
-moved = ("rtl/", "tb/")
 
 
 def relocate(path):
@@ -13,6 +13,8 @@ def relocate(path):
 
 design["files"] = [relocate(path) for path in design["files"]]
 design["bench"]["files"] = [relocate(path) for path in design["bench"]["files"]]
+if "model" in design:
+    design["model"] = relocate(design["model"])
 with open(target, "w") as out:
     json.dump(design, out, indent=2)
     out.write("\n")

@@ -33,6 +33,11 @@ PICTURE_WIDTH_ffe_half_g112 := 300
 PICTURE_WIDTH_txffe_g112 := 900
 
 build/txffe_g112/placed.def: $(GRADE_PARTITION_FILES)
+
+# the base of release 2.1: spare cells at both levels, fixed after global placement
+build/ffe_half_g112/placed.def build/txffe_g112/placed.def: flow/common/spares.tcl
+build/ffe_half_g112/final.def: flow/ffe_half_g112/post_cts.tcl
+build/txffe_g112/final.def: flow/txffe_g112/post_cts.tcl
 build/txffe_g112/placed_timing.rpt: MACRO_LIBS_txffe_g112 += build/ffe_half_g112/views/ffe_half_slow.lib
 
 build/txffe_g112/txffe.lef: build/txffe_g112/final.def flow/txffe/abstract.tcl
@@ -52,7 +57,8 @@ grade-final: build/ffe_half_g112/final.gds $(GRADE_VIEWS) build/txffe_g112/final
 grade: grade-final
 
 # bad inputs of the floorplan check: the grade's floorplan with every scan flop at the largest
-# drive, which takes the cell area over release 1.x's, and its settings with a taller core
+# drive, which takes the cell area with the spares over 52.5% of the core, its settings with a
+# taller core, and its placement with one spare cell no longer fixed
 fault-floorplan-g112: build/ffe_half_g112/floorplan.ok
 	mkdir -p $(FAULTS_DIR)
 	sed -E 's/ SDFHx[123]_ASAP7/ SDFHx4_ASAP7/' build/ffe_half_g112/floorplan.def > $(FAULTS_DIR)/ffe_half_g112_floorplan.def
@@ -63,6 +69,9 @@ fault-floorplan-g112: build/ffe_half_g112/floorplan.ok
 	! cmp -s flow/ffe_half_g112/config.mk $(FAULTS_DIR)/ffe_half_g112_config.mk
 	$(call expect_failure,python3 scripts/check_floorplan.py --floorplan build/ffe_half_g112/floorplan.def \
 		--def build/ffe_half_g112/placed.def --settings $(FAULTS_DIR)/ffe_half_g112_config.mk --design ffe_half_g112,$(FAULTS_DIR)/floorplan_g112_boxes.log,^FAIL.CORE_AREA)
+	sed -E '0,/^( *- spare_\S+ \S+ \+ )FIXED/s//\1PLACED/' build/ffe_half_g112/placed.def > $(FAULTS_DIR)/ffe_half_g112_placed.def
+	$(call expect_failure,python3 scripts/check_floorplan.py --floorplan build/ffe_half_g112/floorplan.def \
+		--def $(FAULTS_DIR)/ffe_half_g112_placed.def --settings flow/ffe_half_g112/config.mk --design ffe_half_g112,$(FAULTS_DIR)/floorplan_g112_spares.log,^FAIL.1.spare.cells.not.fixed)
 
 # sign-off of the grade, partition first, and the project's own checks on its layouts
 .PHONY: signoff-ffe_half_g112 scan-ffe_half_g112 signoff-txffe_g112 own-checks-g112 handoff-g112
@@ -80,8 +89,8 @@ own-checks-g112: signoff-txffe_g112
 
 SIGNOFF_TOP += signoff-ffe_half_g112 scan-ffe_half_g112 signoff-txffe_g112 own-checks-g112
 
-# hand-off views of the grade, into build/handoff_g112; the pin order must be release 1.1's,
-# which is release 1.0's, as kept in runs/
+# hand-off views of the grade, release 2.1's: the ECO's top with the base's partition, into
+# build/handoff_g112; the pin order must be release 1.1's, which is release 1.0's, as kept in runs/
 handoff-g112:
-	$(MAKE) handoff HANDOFF_TOP=txffe_g112
+	$(MAKE) handoff HANDOFF_TOP=txffe_g112_eco
 	$(call pin_order_check,build/handoff_g112/txffe_pins.csv)

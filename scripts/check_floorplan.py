@@ -19,15 +19,18 @@ TARGETS = {
     },
 }
 
-# The 112.5 GBd grade keeps release 1.x's die and core as boxes, and its cell area after the
-# scan swap may not exceed release 1.x's (3,231.4 um2 in release 1.x's floorplan, 52.09% of the core).
+# The 112.5 GBd grade keeps release 1.x's die and core as boxes. Its base (release 2.1) adds
+# spare cells after global placement, and its cell area after the scan swap, spares included,
+# may not exceed 52.5% of the core box (3,257 um2).
 TARGETS["ffe_half_g112"] = dict(
     TARGETS["ffe_half"],
     boxes={"DIE_AREA": (0.0, 0.0, 52.015, 126.798), "CORE_AREA": (1.08, 1.08, 50.922, 125.55)},
-    max_area_um2=3231.4,
+    max_core_share=52.5,
+    spares=True,
 )
 
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+SPARE = "spare_"
 
 
 def read_settings(path):
@@ -114,6 +117,13 @@ def read_def(path):
     return die, rows, components, pins, nets
 
 
+def fixed_status(path, name, cache={}):
+    if path not in cache:
+        text = pathlib.Path(path).read_text()
+        cache[path] = {unescape(m.group(1)) for m in re.finditer(r"^\s*- (\S+) \S+ \+ FIXED", text, re.M)}
+    return name in cache[path]
+
+
 def bus_order(pins, bus):
     bits = []
     for name, place in pins.items():
@@ -169,16 +179,31 @@ def check(args):
         return 100 * cell_area(components) / (width * height)
 
     floorplan_die, _, floorplan_components, _, _ = read_def(args.floorplan)
-    planned_area = cell_area(floorplan_components)
-    planned = utilization(floorplan_components)
+    spares = {name: entry for name, entry in components.items() if name.startswith(SPARE)}
+    spare_area = cell_area(spares)
+    planned_area = cell_area(floorplan_components) + spare_area
+    planned = 100 * cell_area(floorplan_components) / (width * height)
     placed = utilization(components)
     if "boxes" in target:
         if tuple(round(v, 3) for v in floorplan_die) != target["boxes"]["DIE_AREA"]:
             failures.append(f"die {floorplan_die}, not {target['boxes']['DIE_AREA']}")
         if tuple(round(v, 3) for v in core) != target["boxes"]["CORE_AREA"]:
             failures.append(f"core {tuple(round(v, 3) for v in core)}, not {target['boxes']['CORE_AREA']}")
-        if planned_area > target["max_area_um2"]:
-            failures.append(f"cell area after the scan swap {planned_area:.1f} um2, over {target['max_area_um2']} um2")
+        box = target["boxes"]["CORE_AREA"]
+        limit = target["max_core_share"] / 100 * (box[2] - box[0]) * (box[3] - box[1])
+        if planned_area > limit:
+            failures.append(f"cell area after the scan swap {planned_area:.1f} um2 with spares, "
+                            f"over {target['max_core_share']}% of the core ({limit:.1f} um2)")
+
+    # spare cells: fixed, every input on its cluster's tie net
+    if target.get("spares") and not spares:
+        failures.append("no spare cells")
+    if spares and not target.get("spares"):
+        failures.append(f"{len(spares)} spare cells in a level that has none")
+    loose = [name for name, (master, *_) in spares.items() if not master.startswith("TIE")
+             and components[name][3] is not None and not fixed_status(args.def_file, name)]
+    if loose:
+        failures.append(f"{len(loose)} spare cells not fixed, such as {loose[0]}")
     wanted, tolerance = target["utilization"]
     if abs(planned - wanted) > tolerance:
         failures.append(f"floorplan utilization {planned:.1f}%, not {wanted}% +/- {tolerance}")
@@ -252,7 +277,16 @@ def check(args):
                 se_net[inst] = root(net)
             elif pin == "QN":
                 qn_net[inst] = net
-    scan = [name for name, (master, *_) in components.items() if master.startswith("SDFH")]
+    scan = [name for name, (master, *_) in components.items() if master.startswith("SDFH") and name not in spares]
+    spare_flops = [name for name, (master, *_) in spares.items() if master.startswith("SDFH")]
+    tie_nets = {net for net, ends in nets.items()
+                if any(pin == "L" and components.get(inst, ("",))[0].startswith("TIELO") for inst, pin in ends)}
+    for name, (master, *_) in spares.items():
+        inputs = [net for net, ends in nets.items() for inst, pin in ends
+                  if inst == name and pin in ("A", "B", "A1", "A2", "B1", "B2", "D", "SE", "SI")]
+        if any(net not in tie_nets for net in inputs):
+            failures.append(f"spare {name} has an input off the tie nets")
+            break
     plain = [name for name, (master, *_) in components.items() if master.startswith(("DFFH", "DFFL"))]
     if plain:
         failures.append(f"{len(plain)} flops without scan, such as {plain[0]}")
@@ -283,12 +317,16 @@ def check(args):
         lengths.append(length)
     if len(seen) != len(scan):
         failures.append(f"{len(scan) - len(seen)} scan flops on no chain")
+    if seen & set(spare_flops):
+        failures.append(f"{len(seen & set(spare_flops))} spare flops on a chain")
     if lengths and max(lengths) - min(lengths) > 1:
         failures.append(f"chain lengths {lengths} are not balanced")
 
     print(f"{args.design}: core {width:.2f} x {height:.2f} um, aspect {height / width:.3f}, "
-          f"cell area after the scan swap {planned_area:.1f} um2, "
-          f"utilization {planned:.1f}% planned and {placed:.1f}% placed, {len(scan)} scan flops in chains of {lengths}")
+          f"cell area after the scan swap {planned_area:.1f} um2 ({100 * planned_area / (width * height):.2f}% of the core; "
+          f"of which spares {len(spares)} cells, {spare_area:.1f} um2), "
+          f"utilization {planned:.1f}% planned and {placed:.1f}% placed, {len(scan)} scan flops in chains of {lengths}"
+          f", {len(spare_flops)} spare flops apart")
     for failure in failures:
         print(f"FAIL {failure}")
     return 1 if failures else 0

@@ -27,7 +27,7 @@ if {[dict size $latencies] != 9} {
 
 # insertion and skew
 set report [open $out/clock_tree_$corner.txt w]
-puts $report [format "%-8s %7s %9s %9s %9s" group sinks min_ps mean_ps max_ps]
+puts $report [format "%-8s %7s %7s %9s %9s %9s" group sinks spares min_ps mean_ps max_ps]
 set all {}
 set worst_insertion 0.0
 set worst_sink none
@@ -36,10 +36,14 @@ dict for {group sinks} $latencies {
     set low [lindex $sorted 0 0]
     set high [lindex $sorted end 0]
     set sum 0.0
+    set spares 0
     foreach sink $sinks {
         set sum [expr {$sum + [lindex $sink 0]}]
+        if {[string match *spare_* [lindex $sink 1]]} {
+            incr spares
+        }
     }
-    puts $report [format "%-8s %7d %9.1f %9.1f %9.1f" $group [llength $sinks] $low [expr {$sum / [llength $sinks]}] $high]
+    puts $report [format "%-8s %7d %7d %9.1f %9.1f %9.1f" $group [llength $sinks] $spares $low [expr {$sum / [llength $sinks]}] $high]
     if {$group ne "top" && $high > $worst_insertion} {
         set worst_insertion $high
         set worst_sink [lindex $sorted end 1]

@@ -12,3 +12,10 @@ export POWER_SOURCES_FILE = $(PROJECT_DIR)/build/txffe_g112/power_sources.toml
 
 # repair: the time comes from threshold voltage first
 export SETUP_MOVE_SEQUENCE = vt_swap,unbuffer,swap
+
+# spare cells over the arm and the corridor, every register within about 30 um of a cluster
+export POST_GLOBAL_PLACE_TCL = $(GRADE_TOP_DIR)/post_global_place.tcl
+export POST_CTS_TCL = $(GRADE_TOP_DIR)/post_cts.tcl
+export SPARE_GRID = 15 9
+export SPARE_CLEARANCE = 2.0
+export SPARE_CLOCK = core_clk

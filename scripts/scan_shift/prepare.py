@@ -10,21 +10,34 @@ import sys
 HERE = pathlib.Path(__file__).resolve().parent
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(HERE.parent))
-from vt_share import read_modules  # noqa: E402
+from vt_share import INSTANCE, read_modules  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_(R|L|SL)$")
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
               "asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
 
 
-def scan_flops(module, modules):
-    total = 0
+def scan_flops(module, modules, spares):
+    total = -spares.get(module, 0)
     for master in modules[module]:
         if SCAN_FLOP.match(master):
             total += 1
         elif master in modules:
-            total += scan_flops(master, modules)
+            total += scan_flops(master, modules, spares)
     return total
+
+
+def spare_flops(paths):
+    """Spare flops of each module, which stay out of the chains."""
+    spares = {}
+    for path in paths:
+        text = pathlib.Path(path).read_text()
+        for name, body in re.findall(r"\bmodule\s+(\\\S+|[\w$]+)(.*?)\bendmodule\b", text, re.S):
+            for statement in body.split(";")[1:]:
+                match = INSTANCE.match(statement.strip())
+                if match and SCAN_FLOP.match(match.group(1)) and match.group(2).lstrip("\\").startswith("spare_"):
+                    spares[name] = spares.get(name, 0) + 1
+    return spares
 
 
 def main():
@@ -62,9 +75,11 @@ def main():
 
     files = [models / name for name in KIT_MODELS] + [pathlib.Path(model).resolve() for model in args.model] + copies + [HERE / f"{args.top}_dut.sv", HERE / "scan_tb.sv"]
     (args.out / "files.f").write_text("".join(f"{path}\n" for path in files))
-    flops = scan_flops(args.top, modules)
+    spares = spare_flops(args.netlist)
+    flops = scan_flops(args.top, modules, spares)
     (args.out / "flops").write_text(f"{flops}\n")
-    print(f"prepare: {flops} scan flops under {args.top}")
+    print(f"prepare: {flops} scan flops under {args.top}, spare flops apart: "
+          f"{scan_flops(args.top, modules, {}) - flops}")
     return 0 if flops else 1
 
 

@@ -1,12 +1,14 @@
 # the top's layout: release 1.0's, the ECO's with HANDOFF_TOP=txffe_eco, or the 112.5 GBd grade's
-# with HANDOFF_TOP=txffe_g112, which takes the grade's partition
+# with HANDOFF_TOP=txffe_g112 (the base) or txffe_g112_eco (release 2.1's ECO), which take the
+# grade's partition
 HANDOFF_TOP ?= txffe
-HANDOFF_HALF := $(if $(filter txffe_g112,$(HANDOFF_TOP)),ffe_half_g112,ffe_half)
-HANDOFF_DIR := build/handoff$(if $(filter txffe_eco,$(HANDOFF_TOP)),_eco)$(if $(filter txffe_g112,$(HANDOFF_TOP)),_g112)
+GRADE_TOPS := txffe_g112 txffe_g112_eco
+HANDOFF_HALF := $(if $(filter $(GRADE_TOPS),$(HANDOFF_TOP)),ffe_half_g112,ffe_half)
+HANDOFF_DIR := build/handoff$(if $(filter txffe_eco,$(HANDOFF_TOP)),_eco)$(if $(filter $(GRADE_TOPS),$(HANDOFF_TOP)),_g112)
 HANDOFF_VIEWS := build/$(HANDOFF_HALF)/views
 HANDOFF_PERIOD_PS = $(call period_ps,$(HANDOFF_HALF))
 top_build := build/$(HANDOFF_TOP)
-top_results = $(if $(filter txffe_eco,$(HANDOFF_TOP)),$(ECO_RESULTS),$(call results_dir,$(HANDOFF_TOP)))
+top_results = $(if $(filter txffe_eco,$(HANDOFF_TOP)),$(ECO_RESULTS),$(if $(filter txffe_g112_eco,$(HANDOFF_TOP)),$(ERR_RESULTS),$(call results_dir,$(HANDOFF_TOP))))
 design_build = $(if $(filter txffe,$(1)),$(top_build),build/$(HANDOFF_HALF))
 design_results = $(if $(filter txffe,$(1)),$(top_results),$(call results_dir,$(HANDOFF_HALF)))
 HANDOFF_WORK := $(HANDOFF_DIR)/work

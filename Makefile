@@ -143,14 +143,16 @@ picture: doc/ffe_half_placement.png doc/ffe_half_layout.png doc/txffe_layout.png
 # Both levels of a release run the same top testbench. Release 1.0's top runs its testbench and
 # coverage here and its mutants only in the whole sign-off, because its RTL and testbench are
 # frozen and release 1.1's patched copy of both, which differs in one line of each file it
-# patches, runs the mutants in txffe_eco. The grade has release 1.1's RTL and testbench, so CI
-# gives it the lock, design and early checks, and its testbench at 853 ps runs in the whole
-# sign-off.
+# patches, runs the mutants in txffe_eco. The grade's base has release 1.1's RTL and testbench,
+# so CI gives it the lock, design and early checks, and its testbench at 853 ps runs in the whole
+# sign-off. Release 2.1's ECO has RTL and a testbench of its own, which CI runs with coverage and
+# mutants.
 # the bench builds take about 1 GB each
 SIGNOFF_JOBS ?= 5
 CI_DIR := build/ci
 CI_BENCHES := ffe_half:lock,design,bench,coverage,mutants txffe:lock,design,bench,coverage \
-	txffe_eco:lock,design,bench,coverage,mutants ffe_half_g112:lock,design txffe_g112:lock,design
+	txffe_eco:lock,design,bench,coverage,mutants ffe_half_g112:lock,design txffe_g112:lock,design \
+	txffe_g112_eco:lock,design,bench,coverage,mutants
 ci_checks = $(word 2,$(subst :, ,$(filter $(1):%,$(CI_BENCHES))))
 CI_EARLY := ffe_half:build/ffe_half/placed.def txffe:build/txffe/synth.v \
 	ffe_half_g112:build/ffe_half_g112/placed.def txffe_g112:build/txffe_g112/synth.v
@@ -160,7 +162,7 @@ CI_BENCH_TARGETS := $(foreach entry,$(CI_BENCHES),bench-$(word 1,$(subst :, ,$(e
 CI_EARLY_TARGETS := $(foreach entry,$(CI_EARLY),early-$(word 1,$(subst :, ,$(entry))))
 .PHONY: $(CI_BENCH_TARGETS) $(CI_EARLY_TARGETS)
 bench: $(CI_BENCH_TARGETS)
-$(CI_BENCH_TARGETS): bench-%: $(ECO_DESIGN) $(GRADE_DESIGNS)
+$(CI_BENCH_TARGETS): bench-%: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ERR_DESIGN)
 	signoff run signoff/$*.toml --only $(call ci_checks,$*) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$*
 
 early: $(CI_EARLY_TARGETS)
@@ -187,4 +189,5 @@ scan-ffe_half: signoff-ffe_half
 	$(MAKE) $(CHECKS_DIR)/scan/ffe_half.ok
 
 clean:
-	rm -rf build/ffe_half build/txffe build/txffe_eco build/eco build/ffe_half_g112 build/txffe_g112 build/signoff build/ci
+	rm -rf build/ffe_half build/txffe build/txffe_eco build/eco build/ffe_half_g112 build/txffe_g112 build/eco_err \
+		build/txffe_g112_eco build/signoff build/ci

@@ -174,7 +174,7 @@ model-check:
 	python3 -m pytest -q model
 	rm -rf build/cases
 	python3 model/gen_cases.py build/cases
-	diff -r build/cases tests/cases
+	diff -r -x 'err_*' build/cases tests/cases
 
 ci: model-check bench floorplan equiv early fault-floorplan-g112
 

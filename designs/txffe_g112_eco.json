@@ -83,9 +83,8 @@
       "+test=resets",
       "+test=handshake +reg_ns=2.5 +cap_ns=1.5",
       "+test=minreset +seed=2 +verilator+rand+reset+2",
-      "+test=frontreset +reg_ns=0.5",
-      "+test=frontedges",
-      "+test=errinsert"
+      "+test=frontreset +reg_ns=0.5 +errinsert",
+      "+test=frontedges"
     ],
     "timescale": "1ns/1fs"
   },

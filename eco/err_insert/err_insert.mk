@@ -105,3 +105,9 @@ SIGNOFF_TOP += signoff-txffe_g112_eco own-checks-g112-eco
 build/txffe_g112_eco/txffe.lef: build/txffe_g112_eco/final.def flow/txffe/abstract.tcl
 	ODB=$(ERR_RESULTS)/6_final.odb LEF=$@ $(ROUTER) flow/txffe/abstract.tcl > $(@D)/abstract.log 2>&1 \
 		|| (tail -20 $(@D)/abstract.log; exit 1)
+
+# the table of spare clusters for the integration notes
+doc/spare_clusters.rst: build/ffe_half_g112/final.def build/txffe_g112/final.def build/txffe_g112_eco/final.def scripts/spare_table.py
+	python3 scripts/spare_table.py --level ffe_half_g112=build/ffe_half_g112/final.def \
+		--level txffe_g112=build/txffe_g112/final.def --eco txffe_g112=build/txffe_g112_eco/final.def --out $@
+include eco/err_insert/bench.mk

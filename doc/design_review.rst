@@ -5,9 +5,11 @@ The plan was reviewed on the requirements and the plan alone, by working
 concrete cases through it. A second round of cases came later, from the same
 documents. R13 was found after release 1.0 and is fixed in release 1.1 by an
 ECO on the released layout. R14 to R17 came from the review of the plan for
-the 112.5 GBd grade of release 2.0. Each finding below names the failing
-case, its severity, the fix that the specification now carries, or the reason
-for none, and the test or run that covers it.
+the 112.5 GBd grade of release 2.0, and R18 to R22 from the review of the
+plan for release 2.1, which adds spare cells to both levels of the grade and
+error insertion by a metal-only ECO on its top. Each finding below names the
+failing case, its severity, the fix that the specification now carries, or
+the reason for none, and the test or run that covers it.
 
 ===== ======================================================== ======== ============================================================ ==============================================
 item  failing case                                             severity fix                                                          covered by
@@ -69,4 +71,36 @@ R17   testbench time at the faster clock: the runs paced by    low      the runs
       ``reg_clk`` and ``cap_clk`` simulate 1.059 times as many          as it is, and any pacing change goes through the grade's     grade's run record
       ``core_clk`` edges, so the twelve runs go from about              design description
       38 s to 40 s
+R18   spare registers that are dont_touch before the clock     high     only the combinational spares and the tie cells are          the base's layout run of both levels through
+      tree stop the tree builder, which must reconnect the              dont_touch from the start; the spare registers are fixed, on the tree, with the spare registers counted as
+      clock pin of every sink and refuses that on a dont_touch          ``core_clk``, free of dont_touch until the tree is built and sinks in the own clock tree check; the ECO's
+      instance, so neither grade level gets past the tree               dont_touch after it; an ECO clears dont_touch on a spare     frozen clock_tree item
+                                                                        before it moves its inputs off the tie net
+R19   an inversion of the least significant bit alone is no    medium   both bits of the symbol are inverted (level s becomes        error insertion test of the ECO's copy:   
+      error in the binary PRBS forms: levels 0 and 3 become 1           3 - s), which with Gray coding is one bit error of the       insertion in every source form, binary and
+      and 2, on the same side of the middle threshold, so a             source; a second XOR2 a lane                                 quaternary, with Gray coding and precoding on
+      receiver counts nothing                                                                                                        and off, every sample compared with the model
+R20   release 1.1's rule applies every patch in ``eco/`` to    medium   the ECO's patches stand in a folder of their own and are     releases 1.0 and 1.1 and the base rebuilt in
+      its one patched copy, which release 1.1's equivalence             applied by their own rule to a second copy, made from        the closing run with their recorded figures
+      reference, the grade's base and both testbenches read,            release 1.1's with the model, which only ``txffe_g112_eco``  and final DEFs; equivalence of
+      so a new RTL patch there puts error insertion into                reads                                                        ``txffe_g112_eco`` with its own reference
+      release 1.1's reference and into the base's synthesis,
+      and a model patch finds no model to apply to
+R21   an ``ERR_INSERT`` write held through a core reset was    medium   the register port's own rules hold for ``ERR_INSERT``: a     error insertion test: a write held through   
+      planned as not carried out, against the register port's           write held through a core reset is carried out after it, on  a core reset, a write cut by a reset of the
+      rules, and a write whose acknowledge a reset of the               idle words, a cut write can act twice, and ``ERR_INSERT`` is front end, and a write in the first cycle
+      front end cut is taken again on E5 and inserts two                listed among the writes that act again                       accepted after each reset, checked against the
+      errors, which the host cannot read back                                                                                        model's error count and positions
+R22   the spare cluster named a mux cell, which the ASAP7      low      an AO22 in its place, which makes a mux with an inverter     the spare insertion step of the base's layout,
+      libraries do not have, so a lookup of the cluster by                                                                           which stops when a master of the cluster is
+      master name finds nothing for it                                                                                               missing
 ===== ======================================================== ======== ============================================================ ==============================================
+
+The review of release 2.1 also made two conditions of the plan explicit. The
+ECO keeps M5 and above only if the wires to be held are made special nets,
+the changed nets are routed and their wiring is spliced back, because the
+router moves neighbouring nets and clock trunks. The floorplan and scan checks
+must count the spare registers apart, or they fail on unstitched spares. That
+review did not work the hold time of the path from the pulse register to the
+lane word register, or the congestion of the new nets on M2 to M4, which the
+ECO's sign-off timing and routing checks cover.

@@ -371,3 +371,37 @@ The SDC that a chip integrator receives with the grade is the grade's
 every value resolved at 853 ps, and the timing models and the skew report of
 that hand-off are made at the same period. The values that change with the
 period are given beside release 1.x's in `Forwarded bus`_ and `Constraints`_.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 112.5 GBd grade with spare cells at both levels and with
+one more register at the top, ``ERR_INSERT``, which puts a single symbol
+error into the lanes that a write names (Interface, Register map). The
+outline, pins, pin order and timing targets are those of the grade above.
+
+Each level contains clusters of spare cells on a regular grid, so that a
+later change can be made on metal masks alone (Manganite-TXFFE
+specification, Spare cells). Their cells are fixed and dont_touch, every
+input is tied to a tie-low cell of its cluster and every output is open. The
+two spare registers of each cluster are on ``core_clk``, balanced by the
+clock tree as sinks, and outside the scan chains. The build writes the table
+of clusters, ``doc/spare_clusters.rst`` (``make doc/spare_clusters.rst``),
+from the base's layouts of both levels, with the place and contents of each
+cluster and the cells that the ECO put into service. That table is the
+reference for any later metal change.
+
+Error insertion is an ECO on the top's metal alone, made on the routed top of
+the base with its spare cells. It changes the masks from M1 to M4 and the vias
+V1 to V3 of the top, and its frozen check finds V4 and every layer above it
+unchanged. The base layers, every layer from M5
+up, the clock tree and the partitions are the base's, so the ECO can be
+taken into a chip whose base layers were made from the base by new masks of
+those layers alone.
+
+The hand-off views of release 2.1 are the ECO's top (``txffe_g112_eco``) with
+the base's partition (``ffe_half_g112``), and their pin order equals
+release 1.1's. ``make handoff-g112`` builds them into ``build/handoff_g112``.
+The base's partition
+differs from release 2.0's by its spare cells, so the views of release 2.0
+and release 2.1 must not be mixed either.

@@ -148,9 +148,11 @@ of its own only where a bit acts on writing: ``ERROR`` bits that were set
 again between the two accesses are cleared, ``TBL_CTRL`` bits 3:0 and 8
 request a second load or commit, ``CAP_CTRL`` bit 28 starts a second
 capture, or is refused with ``ERROR`` bit 4 while the first is busy, and
-``CAP_CTRL`` bit 30 releases a capture that has completed since. A host that
-issues such writes reads the register back after a reset of the front end
-alone.
+``CAP_CTRL`` bit 30 releases a capture that has completed since, and from
+release 2.1 on an ``ERR_INSERT`` write inserts a second error in each lane
+that it names. A host that issues such writes reads the register back after a
+reset of the front end alone. ``ERR_INSERT`` reads 0, so the host cannot tell
+whether its write acted twice.
 
 Release 1.0 took a request only on a rising ``reg_req``. A request held high
 through the reset, raised while ``reg_rst_n`` was asserted, or first seen on
@@ -176,12 +178,16 @@ address                    name       type contents
 0x0006                     CAP_CTRL   RW   see below
 0x0007                     ADAPT_CTRL RW   [3:0] adapter enables of lanes 3 to 0, [11:8] step
 0x0008                     PASS_COUNT RO   [8l+7:8l] completed adapter passes of lane l, modulo 256
+0x0009                     ERR_INSERT WO   [3:0] insert one symbol error in lanes 3 to 0 (release 2.1), reads 0
 0x0010 + 4l                LANE_CFG   RW   lane l: [2:0] source, [4] q, [5] gray, [6] precode, [15:8] user pattern rows - 1, [17:16] level
 0x0011 + 4l                LANE_SEED  RW   lane l: [30:0] PRBS seed
 0x0400 + 16l + w           TAP        RW   tap memory word w of lane l, [27:0]
 0x0800 + m                 CAPTURE    RO   capture samples 2m ([15:0]) and 2m + 1 ([31:16]), m < 512
 0x2000 + 0x800 l + 8 r + q PATTERN    RW   pattern memory of lane l, row r, part q, q < 6
 ========================== ========== ==== ===============================================================================================
+
+``ERR_INSERT`` exists from release 2.1 on, and neither a read nor a write of
+it sets ``ERROR.unmapped``. In earlier releases 0x0009 names nothing.
 
 All registers reset to 0 on the core reset, except ``LANE_SEED``, which
 resets to 0x7FFFFFFF. The memories have no reset.
@@ -238,6 +244,19 @@ bits   type  meaning
 30     W1S   release a capture that was started without a pass
 ====== ===== ===========================================================
 
+``ERR_INSERT`` (write only, reads 0):
+
+===== ==================================================================
+bits  meaning
+===== ==================================================================
+3:0   a 1 in bit l inverts symbol 1 of one word of lane l
+===== ==================================================================
+
+A write is carried out on C3, as a write of any other control register is.
+The word that takes the inversion, the samples that show it, and what a
+reset does to a write are given in the specification (Manganite-TXFFE
+specification, Error insertion).
+
 Pattern memory
 --------------
 
@@ -278,6 +297,10 @@ capture start while a capture is armed or done   refused, ``ERROR`` bit 4
 capture start while the capture is releasing     held, and carried out once ``done`` is seen low
 capture start with pass, lane's adapter disabled refused, ``ERROR`` bit 4
 release while no capture is done                 ignored
+``ERR_INSERT`` write close to a ``CONTROL``      the inversion falls on the word that the lane word
+write that starts or stops the lane              register takes on the core edge after C3, a pattern
+                                                 or an idle word (Manganite-TXFFE specification,
+                                                 Error insertion)
 ================================================ =====================================================
 
 Capture and adapter use

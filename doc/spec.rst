@@ -9,7 +9,9 @@ of an emulated channel, and forwards 48 8-bit samples per core cycle, with a
 forwarded clock, to each of eight sub-DACs. It is built in ASAP7 as a top level
 (``txffe``) that holds eight hardened copies of one half-lane partition
 (``ffe_half``). Release 2.0 is a speed grade of the same design for lanes at
-112.5 GBd (`Speed grade 112.5 GBd`_).
+112.5 GBd (`Speed grade 112.5 GBd`_). Release 2.1 gives both levels of the
+grade spare cells and adds per-lane error insertion to its top as a
+metal-only ECO (`Release 2.1`_).
 
 The ports and registers, and the rules for every request that can meet
 another on one address or resource, are given in the interface description
@@ -270,6 +272,69 @@ where ``step`` is ``ADAPT_CTRL.step``. After the last tap the adapter
 requests a load of its lane and a commit, lowers ``arm`` and counts the pass
 in ``PASS_COUNT``. The pass is one step of every enabled tap. Software repeats
 passes until the taps settle.
+
+Error insertion
+---------------
+
+From release 2.1 on, the top can put a single symbol error into a lane. A
+write to ``ERR_INSERT`` with bit l of the data set inverts symbol 1 of one
+word of lane l, on both of its bits, so that level s becomes 3 - s
+(Interface, Register map). The inversion is applied at the lane word register
+(edge 4), after Gray coding and precoding, so exactly one line symbol of the
+lane differs from the pattern, and the pattern goes on unchanged after it.
+With Gray coding on and precoding off, the changed symbol is a single bit
+error of the source.
+
+Both bits are inverted because the binary PRBS forms use levels 0 and 3 only.
+A change of the least significant bit alone would give level 1 or 2, on the
+same side of the middle threshold, and a receiver would count no error. The
+symbol is chosen for these reasons:
+
+* Symbol 0 is excluded. The corridor takes symbol 0 of the next word from the
+  edge-4 logic, ahead of the lane word register, so an inversion of it would
+  reach the even partition and not the odd one.
+* Symbol 95 is excluded. It seeds the precode carry of the next word, so its
+  inversion would change every later symbol.
+* Symbol 1 lies in the first group of 16 symbols, whose bits do not wait for
+  the group carries of edge 4, so the two added XOR gates stay off the
+  longest paths of that edge.
+
+Both partitions of the lane filter the same inverted symbol, the even
+partition as its symbol 1 and the odd partition as its symbol 0. The error
+shows in the samples whose window covers lane position 1. With eight taps
+these are positions -1 to 6, which are samples 1 to 4 of the even partition
+and samples 0 to 3 of the odd partition, all from the same word.
+
+The write is carried out on core edge E, the edge on which the other control
+registers take a write (C3 in Interface, Register port protocol). A pulse
+register in each lane takes the request on E, and the lane word register
+takes the inverted word on E+1, on every lane alike. The affected samples are
+registered on E+5 and leave on the bus in the cycle after it. Where synthesis
+or repair cloned the lane word register, every copy takes the inverted word.
+
+The inversion falls on whatever word the lane word register takes on E+1. A
+stopped lane's idle word takes it as well as a running lane's pattern word,
+so the idle word then carries level 3 at symbol 1. After a ``CONTROL`` write
+that starts a lane on edge 0, the lane word register takes idle words up to
+edge 3 and pattern words from edge 4 on. After one that stops it on edge S,
+it takes pattern words up to edge S+3 and idle words from S+4 on.
+
+Each access that the core carries out inserts one error in each lane named,
+and a write with bits 3:0 clear has no effect. The register port's rules
+around resets (`Resets`_ and Interface, Register port protocol) give these
+cases:
+
+* A write held while the core is in reset is carried out once the reset
+  ends, on idle words, because the core reset stops every lane.
+* A write that the core carried out before its own reset, but whose
+  acknowledge the front end had not yet seen, is carried out a second time
+  after the reset, on idle words.
+* A write whose acknowledge a reset of the front end alone cut can be carried
+  out a second time, so two errors go into each lane named.
+
+``ERR_INSERT`` reads 0, so the host cannot read back whether a write acted
+twice. The pulse register is cleared by the core's synchronous reset, so its
+state is known after the reset.
 
 Clocks
 ------
@@ -535,6 +600,88 @@ the planned 27,000. Scan, the clock tree and timing repair add to these
 figures in layout. The whole design comes to about 200,000 cells before
 layout, against the plan's 234,000.
 
+Spare cells
+-----------
+
+From release 2.1 on, both levels of the grade contain spare cells, so that a
+change made after the base layers are fixed needs new metal masks only. The
+spares stand in clusters of 15 cells:
+
+==================== ===== ====================================================
+function             cells note
+==================== ===== ====================================================
+inverter             2
+buffer               1
+NAND2                2
+NOR2                 2
+XOR2                 2
+AOI22                1
+OAI22                1
+AO22                 1     makes a 2:1 mux with an inverter, since ASAP7 has no
+                           mux cell
+scan register (SDFH) 2     the design's own scan register type, on ``core_clk``
+tie-low              1     its net ties every spare input
+==================== ===== ====================================================
+
+Each spare has the drive strength and threshold voltage that the level's
+netlist uses most for its function, so that a spare put into service times
+like the logic around it. The count leaves out cells that the flow may not
+use and cells that it fixed itself (the partition's output paths), and a
+function that the netlist lacks (AOI22, OAI22 and AO22 in the partition)
+takes its x1 cell in the netlist's most used threshold voltage. The place and contents of every cluster are listed
+in the table that the build writes (Integration notes, Release 2.1).
+
+The clusters are placed after global placement and before the clock tree, on
+a regular grid over the standard-cell area, as fixed cells that repair never
+sizes, moves or removes. Every spare input is tied to the tie-low net of its
+cluster, and every output is left open. The combinational spares and the tie
+cells are dont_touch from the start. The spare registers are connected to
+``core_clk`` and stay free of dont_touch until the tree is built, because the
+tree builder must reconnect their clock pins and refuses to do so on a
+dont_touch instance (Design review, R18). The tree balances them as sinks, so
+that an ECO can use them without changing the tree, and they are dont_touch
+from then on. An ECO clears dont_touch on a spare before it moves one of its
+inputs off the tie net.
+
+The spare registers have D, scan enable and scan input tied, stay out of the
+scan chains, and their state after reset is unknown. The project's floorplan
+and scan checks count them apart, so that an unstitched spare is not taken
+for a scan fault. The scan coverage of a spare register that an ECO puts into
+service is lost. Cell figures of both grade levels give the spares apart
+("of which spares").
+
+================================= ======================== ========================
+item                              ``ffe_half_g112``        ``txffe_g112``
+================================= ======================== ========================
+area covered by the grid          the partition's core     the arm and the corridor
+grid over the core box            2 x 6                    15 x 9
+grid pitch in x and y             24.9 x 20.7 um           30.7 x 31.1 um
+register to nearest cluster       about 23 um              about 31 um
+clusters                          12                       43, where the grid point
+                                                           is off the partitions,
+                                                           SRAMs and notch
+spare cells                       180, of which 24         645, of which 86
+                                  registers                registers
+spare cell area                   24.8 um2                 87.1 um2
+================================= ======================== ========================
+
+A grid point is kept where its cluster, with a clearance of 1 um in the
+partition and 2 um in the top, lies inside the core and off the macros, the
+hard placement blockages and the placement regions (the partition's output
+band and table band). The cluster then takes the nearest free sites in two
+rows there, off the tap cells and the fixed output paths.
+
+The partition's cell area after the scan swap, spares included, may be at
+most 52.5% of its core box (49.842 x 124.470 um, 6,203.8 um2), which is
+3,257 um2. Release 1.x's netlist takes 3,231.4 um2 of it, which leaves
+25.6 um2 for the spares. A cluster at the netlist's most used drives takes
+2.07 um2, so a 2 x 7 grid (29.0 um2) does not fit, and the partition has a
+2 x 6 grid. Its 12 areas of 24.9 x 20.7 um put a register at most about
+12.5 um across and 10.4 um along the height from a cluster, 23 um in all.
+The partition's cell area after the scan swap comes to 3,256.2 um2 (52.49%),
+the floorplan keeps its 52%, and release 1.x's die, core and pins stay where
+they are. The top's spares have no bound beyond its outline.
+
 Targets
 -------
 
@@ -575,6 +722,12 @@ copy of the sources, and the layout change is one gate ahead of the request
 sampler, placed, repaired and routed by a script on the routed database. The
 partitions do not change.
 
+Release 2.1 changes the top after the freeze a second time, by a metal-only
+ECO on the routed top of the grade's base (`Release 2.1`_). Its patches are
+applied to a second copy of the sources, made from release 1.1's, so the
+frozen sources and release 1.1's copy stay as they are, and releases 1.0 and
+1.1 and the base still build from them.
+
 Speed grade 112.5 GBd
 ---------------------
 
@@ -594,7 +747,10 @@ modules ``ffe_half`` and ``txffe``. Their flow settings include release 1.x's
 and override the period, the netlist, the partition's die and core and the
 setup repair moves, and the top's take the grade's partition views. Both are built from the patched copy of the sources
 that release 1.1 uses, so the frozen RTL stays as it is, and the grade must
-pass release 1.1's testbench unchanged.
+pass release 1.1's testbench unchanged. From release 2.1 on, the two
+configurations build the grade's base with spare cells (`Spare cells`_).
+Release 2.0's own layouts, which have no spares, are rebuilt from its commit,
+67c0f3f.
 
 ========================================= ====================================== ==============================================
 item                                      release 1.x                            release 2.0
@@ -665,3 +821,83 @@ where they are. The time is found by threshold voltage first, because the VT
 variants of ASAP7 share footprints, and a cell is upsized only where area is
 given back elsewhere. The top is synthesized from release 1.1's RTL at
 853 ps.
+
+Release 2.1
+-----------
+
+The grade is the database that goes to tape-out, so a change made after its
+base layers are fixed must be possible on metal masks alone. Release 2.1
+therefore has two parts: the grade's base, with spare cells at both levels
+(`Spare cells`_), and an ECO on the base's routed top that uses them at once
+for error insertion (`Error insertion`_).
+
+The base is built by the grade's configurations, ``ffe_half_g112`` and
+``txffe_g112``. It is closed and signed off as release 2.0 was, at 853 ps in
+both modes, with release 1.1's testbench locked and unchanged, and its frozen
+check keeps release 1.1's ports, pins, pin order and outline. The bound on the
+partition's cell area after the scan swap is the one of `Spare cells`_,
+3,257 um2 with the spares, in place of release 2.0's 3,231.4 um2.
+
+The ECO is the configuration ``txffe_g112_eco``, with the grade top's locked
+limits, a frozen table whose start is the base's routed top, and the targets
+below. Its partitions are the base's. The RTL, model and testbench changes are
+patches in ``eco/err_insert/``, which the build applies by a rule of their own
+to a second copy of the sources, made from release 1.1's patched copy with
+the model. Release 1.1's copy, which release 1.1's ECO and the base read,
+stays as it is (Design review, R20). The patched RTL is synthesized as the
+reference for equivalence.
+
+The ECO script finds spare cells of the base's routed top by query and maps
+the new logic onto them. The netlist keeps register names but not the names
+of the RTL's wires, so the script simulates the logic above the named
+registers with random values and takes, where the netlist has them, nets
+that already carry a term of the decode: the access start with address
+bit 3, the address bits 13:4 in two groups, and bits 1:0. The latest of
+these terms joins the rest in the last gate, beside the register that it
+feeds. The mapping is:
+
+* the decode of ``ERR_INSERT`` and its exclusion from the unmapped addresses,
+  in clusters beside ``cfg_regs``
+* for each lane, a pulse register with a NOR2 and a NAND2 ahead of it, in a
+  cluster beside the decode
+* spare buffers about every 70 um where a pulse crosses the arm to its lane
+* two XOR2 in a cluster beside each lane's word register
+
+The pulse registers stand beside the decode rather than beside the word
+registers, because the decode ends late in the cycle: with the registers
+beside the word registers, the paths into lanes 2 and 3 missed setup at SS
+by up to 368 ps at placement parasitics. Beside the decode, the long wires
+start from a register, and every new path has more than 100 ps of setup
+slack after routing.
+
+A spare register has no reset and only an inverted output, so the pulse
+register holds the complement of the pulse. Its D is the NAND of the access
+term, which carries the core's synchronous reset, and of the rest of the
+write decode with the lane's write data bit, and its QN is the pulse, which
+the two XOR2 apply to bits 3:2 of the lane word register's input. The four
+spare registers that become pulse registers are outside the scan chains, so
+they have no scan coverage.
+
+The router moves neighbouring nets and clock trunks when it routes a changed
+net on a routed database, and lowering its top layer there stops at the old
+guides. To keep every other wire, the wires to be held are made special nets
+from the DEF, the changed nets are routed on M2 to M4, and their wiring is
+spliced back into the base. Only the masks from M1 to M4, with the vias
+between them, change.
+
+===================================================== ============================
+ECO target                                            bound
+===================================================== ============================
+cells added, removed, resized or moved                0
+base layers (the same cells in the same places, fill  unchanged
+included)
+wires and vias on M5 and above                        unchanged
+clock tree (cells, places, sinks)                     unchanged
+nets rerouted                                         at most 80
+ports, pins, pin order, outline                       the base's
+timing, static IR drop, DRC, LVS and every other      the grade's, at 853 ps
+limit
+===================================================== ============================
+
+The hand-off views of release 2.1 are the ECO's top with the base's
+partition, and their pin order equals release 1.1's.

@@ -18,10 +18,12 @@ the end of global routing, which detailed routing receives, and, where it was
 read, the first pass before timing repair ahead of it (first / final).
 
 The rows of the 112.5 GBd grade, from release 1.1 at 853 ps on, are timed at
-853 ps, and the others at 903 ps. The grade's layouts 1 and 2 were built with
-``make`` in a build folder that already held earlier stages, layout 1 at four
-threads and layout 2 at eight. Both levels of layout 2 came out with the
-same final DEFs as the release run's build at four threads.
+853 ps, and the others at 903 ps. The ECO trials' row gives the worst setup
+of the first of the six mappings, at placement parasitics; the last one kept
+met it with +123 ps. The grade's layouts 1 and 2 were built with ``make`` in
+a build folder that already held earlier stages, layout 1 at four threads and
+layout 2 at eight. Both levels of layout 2 came out with the same final DEFs
+as the release run's build at four threads.
 
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================
 run                   commit   stage  WNS (ps) TNS (ps) hold overflow DRC area (um2) record
@@ -59,4 +61,8 @@ txffe release 2.0     67c0f3f  route  +14.0    0        +7.6 1 / 1    0   66,681
 txffe_eco release 2.0 67c0f3f  ECO    +14.0    0        +7.6 0        0   66,681     g112_closing.rst
 ffe_half_g112 2.0     67c0f3f  route  +8.2     0        +9.2 50 / 19  0   3,617      g112_closing.rst
 txffe_g112 2.0        67c0f3f  route  +14.3    0        +7.8 1 / 1    0   66,668     g112_closing.rst
+ffe_half_g112 base    1421ab6  route  +6.3     0        +8.3 45 / 23  0   3,623      g112_spares.rst
+txffe_g112 base       1421ab6  route  +13.5    0        +7.8 4 / 1    0   66,768     g112_spares.rst
+txffe_g112_eco trials 1421ab6  place  -733     n/a      n/a  n/a      n/a n/a        g112_eco.rst
+txffe_g112_eco        d4102ea  ECO    +13.5    0        +7.8 0        0   66,768     g112_eco.rst
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================

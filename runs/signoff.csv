@@ -18,19 +18,19 @@ ffe_half,wire_length_um,230355
 ffe_half_g112,bench_latency_cycles,8
 ffe_half_g112,bench_latency_spread_cycles,0
 ffe_half_g112,bench_symbols_per_cycle,96
-ffe_half_g112,cell_area_um2,3617.02
+ffe_half_g112,cell_area_um2,3623.26
 ffe_half_g112,core_area_um2,6203.83
 ffe_half_g112,die_area_um2,6595.4
 ffe_half_g112,excepted_endpoints,768
 ffe_half_g112,exceptions,3
-ffe_half_g112,hold_slack_ns,0.009237
+ffe_half_g112,hold_slack_ns,0.008272
 ffe_half_g112,multicycles,-1
 ffe_half_g112,period_ns,0.853
-ffe_half_g112,power_mw,9.12531
-ffe_half_g112,setup_slack_ns,0.008156
+ffe_half_g112,power_mw,8.92453
+ffe_half_g112,setup_slack_ns,0.006253
 ffe_half_g112,synth_cells,20326
 ffe_half_g112,timed_endpoints,11148
-ffe_half_g112,wire_length_um,258778
+ffe_half_g112,wire_length_um,258625
 txffe,bench_latency_cycles,8
 txffe,bench_latency_spread_cycles,0
 txffe,bench_symbols_per_cycle,96
@@ -68,17 +68,34 @@ txffe_eco,wire_length_um,487855
 txffe_g112,bench_latency_cycles,8
 txffe_g112,bench_latency_spread_cycles,0
 txffe_g112,bench_symbols_per_cycle,96
-txffe_g112,cell_area_um2,5218.05
+txffe_g112,cell_area_um2,5317.65
 txffe_g112,core_area_um2,69878.1
 txffe_g112,die_area_um2,130114
 txffe_g112,excepted_endpoints,6508
 txffe_g112,exceptions,13
-txffe_g112,hold_slack_ns,0.007818
+txffe_g112,hold_slack_ns,0.007783
 txffe_g112,max_delays_ns,0.85
 txffe_g112,multicycles,-1
 txffe_g112,period_ns,0.853
-txffe_g112,power_mw,181.648
-txffe_g112,setup_slack_ns,0.014335
+txffe_g112,power_mw,180.302
+txffe_g112,setup_slack_ns,0.013502
 txffe_g112,synth_cells,29683
 txffe_g112,timed_endpoints,34064
-txffe_g112,wire_length_um,484662
+txffe_g112,wire_length_um,485286
+txffe_g112_eco,bench_latency_cycles,8
+txffe_g112_eco,bench_latency_spread_cycles,0
+txffe_g112_eco,bench_symbols_per_cycle,96
+txffe_g112_eco,cell_area_um2,5317.65
+txffe_g112_eco,core_area_um2,69878.1
+txffe_g112_eco,die_area_um2,130114
+txffe_g112_eco,excepted_endpoints,6508
+txffe_g112_eco,exceptions,13
+txffe_g112_eco,hold_slack_ns,0.007783
+txffe_g112_eco,max_delays_ns,0.85
+txffe_g112_eco,multicycles,-1
+txffe_g112_eco,period_ns,0.853
+txffe_g112_eco,power_mw,180.308
+txffe_g112_eco,setup_slack_ns,0.013502
+txffe_g112_eco,synth_cells,29530
+txffe_g112_eco,timed_endpoints,34072
+txffe_g112_eco,wire_length_um,486974

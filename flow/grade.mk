@@ -75,13 +75,14 @@ fault-floorplan-g112: build/ffe_half_g112/floorplan.ok
 
 # sign-off of the grade, partition first, and the project's own checks on its layouts
 .PHONY: signoff-ffe_half_g112 scan-ffe_half_g112 signoff-txffe_g112 own-checks-g112 handoff-g112
-signoff-ffe_half_g112: build/ffe_half_g112/final.gds $(GRADE_VIEWS) $(GRADE_DESIGNS)
+# The frozen checks start from release 1.x's partition and from release 1.1's routed top.
+signoff-ffe_half_g112: build/ffe_half_g112/final.gds $(GRADE_VIEWS) $(GRADE_DESIGNS) build/ffe_half/final.def
 	signoff run signoff/ffe_half_g112.toml -j 4
 
 scan-ffe_half_g112: signoff-ffe_half_g112
 	$(MAKE) build/checks_g112/scan/ffe_half.ok CHECKS_DIR=build/checks_g112 HALF_LEVEL=ffe_half_g112 TOP_LEVEL=txffe_g112
 
-signoff-txffe_g112: signoff-ffe_half_g112 grade-final signoff/txffe_g112_power.toml
+signoff-txffe_g112: signoff-ffe_half_g112 grade-final signoff/txffe_g112_power.toml build/txffe_eco/final.def
 	signoff run signoff/txffe_g112.toml -j 4
 
 own-checks-g112: signoff-txffe_g112

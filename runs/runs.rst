@@ -65,4 +65,9 @@ ffe_half_g112 base    1421ab6  route  +6.3     0        +8.3 45 / 23  0   3,623 
 txffe_g112 base       1421ab6  route  +13.5    0        +7.8 4 / 1    0   66,768     g112_spares.rst
 txffe_g112_eco trials 1421ab6  place  -733     n/a      n/a  n/a      n/a n/a        g112_eco.rst
 txffe_g112_eco        d4102ea  ECO    +13.5    0        +7.8 0        0   66,768     g112_eco.rst
+ffe_half release 2.1  9d9573d  route  +6.3     0        +9.3 25 / 3   0   3,621      g112_closing21.rst
+txffe release 2.1     9d9573d  route  +14.0    0        +7.6 1 / 1    0   66,681     g112_closing21.rst
+ffe_half_g112 2.1     9d9573d  route  +6.3     0        +8.3 45 / 23  0   3,623      g112_closing21.rst
+txffe_g112 2.1        9d9573d  route  +13.5    0        +7.8 4 / 1    0   66,768     g112_closing21.rst
+txffe_g112_eco 2.1    9d9573d  ECO    +13.5    0        +7.8 0        0   66,768     g112_closing21.rst
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================

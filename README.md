@@ -8,7 +8,9 @@ each per cycle, forwarded with their own clock to the two sub-DACs of an
 interleaved DAC. The block is built in ASAP7 as a top level (`txffe`) with
 eight hardened partitions (`ffe_half`) and 15 SRAMs. Release 2.0 adds a speed
 grade for lanes at 112.5 GBd, with the core clock at 1.171875 GHz: the same
-design, laid out again in the same outline and with the same pins.
+design, laid out again in the same outline and with the same pins. Release
+2.1 gives both levels of the grade spare cells and adds per-lane error
+insertion to its top as a metal-only ECO on them.
 
 ![txffe layout](doc/txffe_layout.png)
 
@@ -16,8 +18,82 @@ The picture is the routed top of release 1.0's run (commit b29c5ad), with the ei
 partitions along the bottom edge, the pattern memories along the top edge of
 the arm, and the notch at the upper right. Release 1.1 adds one gate to it. [The routed partition](doc/ffe_half_layout.png)
 and [its placement](doc/ffe_half_placement.png) are beside it, with the
-grade's [routed top](doc/txffe_g112_layout.png) and [partition](doc/ffe_half_g112_layout.png)
-from commit 67c0f3f.
+grade's [routed top](doc/txffe_g112_layout.png) and [partition](doc/ffe_half_g112_layout.png),
+the base of release 2.1 with its spare cells, built from commit 1421ab6.
+
+## Release 2.1
+
+Release 2.1 is commit 9d9573d. It has two parts. The grade's base gives
+both levels spare cells, so that a change after the base layers are made
+needs metal masks alone, and the grade's configurations `ffe_half_g112` and
+`txffe_g112` now build it. An ECO on the base's routed top then uses them
+for per-lane error insertion: a write to `ERR_INSERT` (0x0009) inverts both
+bits of symbol 1 of one word of each lane named (specification, sections
+Spare cells, Error insertion and Release 2.1). Release 2.0's layouts, which
+have no spares, are rebuilt from its own commit, 67c0f3f.
+
+The base has 12 clusters of 15 cells in each partition (2 x 6, since the
+plan's 2 x 7 would take the cell area over 52.5% of the core) and 43 over
+the top's arm and corridor, placed after global placement as fixed cells,
+with the spare registers balanced by the clock tree as sinks
+([runs/g112_spares.rst](runs/g112_spares.rst)). The ECO,
+`txffe_g112_eco`, maps the new logic onto 40 spare cells of 14 clusters by
+query, and routes its 74 changed nets on M2 to M4 with every other wire held
+([runs/g112_eco.rst](runs/g112_eco.rst)). Its RTL, model and testbench
+changes are the patches in [eco/err_insert](eco/err_insert), applied to a
+second copy of the sources made from release 1.1's. Its testbench adds the
+error insertion test to the frontreset run (twelve runs, as the sign-off
+command allows), which fails on release 1.1's RTL with 353 mismatching
+samples (`make fault-err-insert`).
+
+The release run was made from a fresh clone of commit 9d9573d with an empty
+build folder (`make -j4 THREADS=4 signoff`, which builds releases 1.0 and
+1.1, the base and the ECO, runs the sign-off command on all six
+configurations and the own checks on release 1.0's, release 1.1's, the
+base's and the ECO's layouts), with `make handoff-g112` after it. The first
+invocation built every layout and passed both partitions, and the disk
+filled during the tops' sign-off; `make signoff` was run again in the same
+build folder, where it rebuilt nothing, and its runs give the verdicts below
+([runs/g112_closing21.rst](runs/g112_closing21.rst)). It ended with status
+2, because one sign-off run was killed (below), so its own checks of the
+base and the ECO were run after it in the same clone. Later commits change
+only the documents and the run records.
+
+- The base's partition `ffe_half_g112` is signed off: SIGNOFF PASS, in the
+  whole run and in the release run (`--release`).
+- The base's top `txffe_g112` is not signed off: SIGNOFF OPEN, on the port
+  buffer item alone, the `tool:` row whose reason holds at the base. Its
+  frozen check keeps release 1.1's ports, pins, pin order and outline.
+- The ECO `txffe_g112_eco` is not signed off: SIGNOFF OPEN, on the same
+  item alone, its row carried to the ECO because the reason holds there.
+  Its frozen check, goals, equivalence with the patched RTL's synthesis, RTL
+  check, levels and record checks passed, and its testbench, with the error
+  insertion test, passed on the RTL and on the synthesized and final
+  netlists.
+- The own checks pass on the base's and the ECO's layouts at 853 ps, with
+  the spare registers among the clock tree's sinks. `make handoff-g112`
+  built release 2.1's views from the ECO's top and the base's partition, and
+  their pin order equals release 1.1's.
+- Releases 1.0 and 1.1 were rebuilt in the same run, with final DEFs equal
+  to their own runs': `ffe_half` SIGNOFF PASS and `txffe` SIGNOFF OPEN on
+  the port buffer item alone, with their recorded figures. The sign-off of
+  release 1.1's ECO, `txffe_eco`, was ended by the kernel for lack of memory
+  in the second invocation and was started again on its own. The own checks
+  on release 1.0's and 1.1's layouts, with their bad inputs, were not run in
+  this release run, since `make` stopped after the kill; those layouts'
+  final DEFs equal release 2.0's run, where they passed.
+
+| ECO target | bound | result |
+|---|---|---|
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 |
+| base layers (the same cells in the same places, fill too) | unchanged | unchanged (frozen check) |
+| wires and vias on V4 and M5 to M9 | unchanged | unchanged (frozen check, each layer) |
+| clock tree (cells, places, sinks) | unchanged | unchanged (frozen check) |
+| nets rerouted | at most 80 | 74 |
+| ports, pins, pin order, outline | the base's | equal (frozen check); hand-off pin order equals release 1.1's |
+| setup at SS, hold at FF, 853 ps | slack >= 0 | +13.5 ps, +7.8 ps (the base's); new paths +100.9 ps and +63.0 ps |
+| static IR drop, DRC, LVS | the grade's | 2.11%, 0 violations, clean |
+| equivalence with the patched RTL's synthesis, RTL check | pass | pass |
 
 ## Release 2.0
 
@@ -167,31 +243,33 @@ netlists and parasitics), and testbench figures from the ECO's run on the
 patched copy. Release 1.0's top, rebuilt in the same run, gave the same
 figures with one cell fewer, and its own testbench the same coverage and
 mutant figures. Release 2.0's run on commit 67c0f3f rebuilt both and gave
-the same figures again. The grade's column comes from release 2.0's run, in
-the same way from the runs of `ffe_half_g112` and `txffe_g112` and the own
-checks on their layouts.
+the same figures again. The grade's column comes from release 2.1's closing
+run (the base with spare cells), in the same way from the runs of
+`ffe_half_g112` and `txffe_g112` and the own checks on their layouts;
+release 2.0's figures for the grade without spares are in its own section
+above, and the ECO's in release 2.1's.
 
-| target | limit | release 1.x at 903 ps | grade at 853 ps | check |
+| target | limit | release 1.x at 903 ps | grade's base at 853 ps (release 2.1) | check |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 | partition +6.3 ps (bus at its pins; +46.0 ps inside), top +14.0 ps, flat across both levels +6.2 ps | partition +8.2 ps (bus; +31.0 ps inside), top +14.3 ps, flat +8.1 ps | sign-off slack at each level; own flat timing |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | partition +9.2 ps, top +7.8 ps, flat +7.8 ps (FF) | sign-off slack; own flat timing |
-| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | flat +535.8 ps setup (SS), +7.8 ps hold (FF) | own flat timing |
-| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | 307.7 ps SS, 194.4 ps FF | own clock tree check, flat |
-| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | 24.4 ps SS, 24.5 ps FF | own clock tree check, flat |
-| bus against its fwd_clk, at the pins | +/-45 ps | -25.6 to +38.8 ps SS, -11.3 to +25.9 ps FF, all eight buses | -25.6 to +36.9 ps SS, -11.3 to +23.7 ps FF | own skew report, flat; the hand-off's report reads within 0.2 ps |
-| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | 50.79 to 51.44% | own skew report, flat |
-| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | 50.9 ps SS, 28.8 ps FF | own skew report, flat |
-| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | 11.01% partition, 8.79% top, 10.65% total | own VT share check |
-| static IR drop, both levels added, per rail | <= 3% | top 2.00% VDD and 1.97% VSS, partition 0.28% each, sum 2.28% and 2.25% | top 2.11% VDD and 2.08% VSS, partition 0.27% and 0.26%, sum 2.38% and 2.34% | sign-off ir at each level; own sum. It rests on the SRAM powers that sign-off's power analysis takes from their typical Liberty views on the workload: 3.11 mW per 256x64, 3.78 mW per 128x64 and 3.11 mW for the 64x28 in release 1.x, each above the budgets, so the figure is an estimate on the high side |
-| cells | about 234,000 | 232,162 (24,194 a partition, 38,610 top) | 232,698 (24,293 a partition, 38,354 top) | own VT share count of the routed netlists |
-| partition cell area after the scan swap | grade: at most release 1.x's | 3,231.4 um2 (52.1%) | 3,231.4 um2 (52.1%) | own floorplan check |
+| setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 | partition +6.3 ps (bus at its pins; +46.0 ps inside), top +14.0 ps, flat across both levels +6.2 ps | partition +6.3 ps (bus at its pins), top +13.5 ps, flat +6.2 ps | sign-off slack at each level; own flat timing |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | partition +8.3 ps, top +7.8 ps, flat +7.8 ps (FF) | sign-off slack; own flat timing |
+| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | flat +536.5 ps setup (SS), +7.8 ps hold (FF) | own flat timing |
+| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | 312.5 ps SS, 192.0 ps FF | own clock tree check, flat |
+| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | 35.5 ps SS, 29.0 ps FF, spare registers among the sinks | own clock tree check, flat |
+| bus against its fwd_clk, at the pins | +/-45 ps | -25.6 to +38.8 ps SS, -11.3 to +25.9 ps FF, all eight buses | -24.6 to +38.8 ps SS, -10.3 to +25.7 ps FF | own skew report, flat; the hand-off's report reads within 0.2 ps |
+| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | 50.63 to 51.24% | own skew report, flat |
+| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | 48.3 ps SS, 25.9 ps FF | own skew report, flat |
+| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | 12.50% partition, 6.86% top, 11.56% total | own VT share check |
+| static IR drop, both levels added, per rail | <= 3% | top 2.00% VDD and 1.97% VSS, partition 0.28% each, sum 2.28% and 2.25% | top 2.11% VDD and 2.08% VSS, partition 0.30% each, sum 2.41% and 2.38% | sign-off ir at each level; own sum. It rests on the SRAM powers that sign-off's power analysis takes from their typical Liberty views on the workload: 3.11 mW per 256x64, 3.78 mW per 128x64 and 3.11 mW for the 64x28 in release 1.x, each above the budgets, so the figure is an estimate on the high side |
+| cells | about 234,000 | 232,162 (24,194 a partition, 38,610 top) | 233,673 (24,303 a partition, of which 180 spares; 39,249 top, of which 645 spares) | own VT share count of the routed netlists |
+| partition cell area after the scan swap | grade: at most 52.5% of the core box (3,257 um2), spares included | 3,231.4 um2 (52.1%) | 3,256.2 um2 (52.49%), of which spares 24.8 um2; the base's bound is 52.5% of the core | own floorplan check |
 | outline | 130,200 um2 top, 6,600 um2 partition | 130,113.6 um2 and 6,595.4 um2 | the same, ports, pins and pin order equal release 1.1's | sign-off goals and the grade's frozen check |
 | pattern start to first sample | <= 11 cycles (grade: 8) | 8 | 8 | testbench workload, FIGURE |
 | latency spread over the eight partitions | 0 cycles | 0 | 0 | testbench workload, FIGURE |
 | symbols per lane per cycle | 96 | 96 | 96 | testbench workload, FIGURE |
 | coverage of lines and branches | >= 90% | top 91.1% and 93.5%, partition 100% | top 91.4% and 93.5%, partition 100% | sign-off coverage |
 | mutants caught | >= 85%, >= 70% in control | 30 of 30 and 20 of 20 at each level | 30 of 30 and 20 of 20 at each level | sign-off mutants |
-| power at TT on the workload | none | top 171.0 mW, with 8.51 mW in each partition | top 181.6 mW, with 9.13 mW in each partition | sign-off power |
+| power at TT on the workload | none | top 171.0 mW, with 8.51 mW in each partition | top 180.3 mW, with 8.92 mW in each partition | sign-off power |
 
 The die is L-shaped, with a bounding box of 461.592 x 281.880 um (130,113.6
 um2, within the outline of 130,200 um2 in the limits) and 106,684.6 um2 less
@@ -224,33 +302,49 @@ Closed since the first full pass (commit 1bfd4db):
 
 Open, in both grades unless named:
 
-- The top's port buffer item, a `tool:` row at `txffe`, `txffe_eco` and
-  `txffe_g112`, as above. Its reason is true at the grade, whose partition
-  drives every bus pin from its own BUFx4 port buffer, and the grade
-  partition's own item passes.
-- Global routing of the grade's partition ends 19 tracks over the adjusted
-  capacity on 19 gcell edges, not 0 (release 1.x's: 3 on 3). Every edge still
-  has free tracks, and detailed routing ends with no violation. The rest is
-  table fan-out on the vertical layers M3 and M5. A lower M5 reserve took it
-  to 1 to 7 tracks but lowers the margin rather than the demand, and output
-  columns under their own table copies were not tried
-  ([runs/g112_layout.rst](runs/g112_layout.rst)). The top's global routing
-  ends 1 track over on 1 gcell edge in both grades, also with free tracks
-  and no violation after detailed routing.
+- The top's port buffer item, a `tool:` row at `txffe`, `txffe_eco`,
+  `txffe_g112` and `txffe_g112_eco`. Its reason is true at the grade's base
+  and at the ECO, whose partitions drive every bus pin from their own BUFx4
+  port buffer, and the grade partition's own item passes. The item was run
+  again with the sign-off command of this release (1.6d) and still counts
+  the 3,080 partition-driven ports.
+- Global routing of the grade's partition ends 23 tracks over the adjusted
+  capacity on 23 gcell edges with the spare cells, not 0 (release 2.0's: 19
+  on 19; release 1.x's: 3 on 3). Every edge still has free tracks, and
+  detailed routing ends with no violation. No change was made for it in
+  release 2.1 ([runs/g112_spares.rst](runs/g112_spares.rst)). The top's
+  global routing ends 1 track over on 1 gcell edge, also with free tracks.
+- The partition's spare grid is 2 x 6, not the plan's example of 2 x 7, so
+  that the cell area stays within 52.5% of the core; a register is then
+  within about 23 um of a cluster, not 21. The top's clusters are within
+  about 31 um of every register.
+- The ECO's pulse registers stand beside the decode and not, as the plan
+  drew them, beside the lanes' word registers, because the decode ends late
+  in the cycle (runs/g112_eco.rst). Their scan coverage is lost, as for any
+  spare register put into service.
+- The error insertion test cannot see an error inserted in or just after a
+  core reset on the bus, since that reset clears the tables and every sample
+  is then 128; for those accesses it checks the acknowledge, ERROR and that
+  no stray error follows. A write carried out twice after a reset of the
+  front end alone is seen only where `reg_clk` is faster than `core_clk`
+  (the frontreset run), and the specification gives no edge for a write
+  held through a core reset, so the test does not place that error. Its
+  sample vectors cover eight taps, its error windows five to eight.
+- The decode terms that the ECO takes from the netlist are found by
+  simulating 384 random vectors; the sign-off command's equivalence and RTL
+  checks prove the result.
 - The SRAMs' timing and power views are typical only, so the paths into and
   out of them, their power and the drop that rests on it are estimates.
-- The 12 testbench runs at 853 ps took 37.8 s together (the sum of the
-  simulator's wall times) on a quiet machine, against 30.1 s for release
-  1.1 at 903 ps in the same hour, and 34.3 s in the release run. Beside
-  other jobs the sign-off command noted 40 to 46 s for the grade, and 43 to
-  51 s for release 1.x's configurations in CI's parallel jobs, over the 40 s
-  that keeps the netlist and mutant runs short. No pacing change was made.
-- The grade's narrowest margins are the top's hold at FF, +7.8 ps on the
-  capture chain's scan input, and the partition's bus at its pins, +8.2 ps.
-- Release 1.1's testbench, which the grade runs unchanged, does not place a
-  `reg_rst_n` release within the reset synchronizer's recovery time of an
-  edge, and for the acknowledge's latency when the core's reset ends after R0
-  it uses its own bound, since the specification gives no count.
+- The ECO's 12 testbench runs took 41 s together on a loaded machine,
+  against the 40 s that keeps the netlist and mutant runs short; the error
+  insertion test adds about 0.7 s to the frontreset run. No pacing change
+  was made.
+- The grade's narrowest margins are the top's hold at FF, +7.8 ps, and the
+  partition's bus at its pins, +6.3 ps.
+- Release 1.1's testbench, which the grade's base runs unchanged, does not
+  place a `reg_rst_n` release within the reset synchronizer's recovery time
+  of an edge, and for the acknowledge's latency when the core's reset ends
+  after R0 it uses its own bound, since the specification gives no count.
 
 ## Layout of the repository
 
@@ -261,30 +355,32 @@ Open, in both grades unless named:
 | sim/ | behavioural models of the SRAM macros |
 | model/ | bit-exact reference model in Python |
 | tb/ | self-checking top-level testbench |
-| tests/cases/ | vectors written by the model, with their generator |
+| tests/cases/ | vectors written by the model, with their generator (the err_* files by release 2.1's patched model) |
 | constraints/ | SDC of both levels, modes func and shift, for both grades (`CORE_PERIOD_PS`) |
-| flow/ | floorplan, power grid, placement, clock tree and routing settings and scripts; the grade's settings in flow/ffe_half_g112, flow/txffe_g112 and its make rules in flow/grade.mk |
+| flow/ | floorplan, power grid, placement, clock tree and routing settings and scripts; the grade's settings in flow/ffe_half_g112, flow/txffe_g112 and its make rules in flow/grade.mk; the spare cells in flow/common/spares.tcl |
 | tools/ | the make include and scripts that name the synthesis, layout, simulation and equivalence tools, with their versions |
-| signoff/ | sign-off configuration and limits of every configuration (both levels of release 1.x, the ECO, both levels of the grade), and the list of open items |
-| eco/ | release 1.1: the RTL and testbench patches, the ECO script on the routed top and its make rules |
+| signoff/ | sign-off configuration and limits of every configuration (both levels of release 1.x, release 1.1's ECO, both levels of the grade, release 2.1's ECO), and the list of open items |
+| eco/ | release 1.1: the RTL and testbench patches, the ECO script on the routed top and its make rules; eco/err_insert: release 2.1's RTL, model and testbench patches, its ECO scripts and make rules |
 | runs/ | table of runs and records of the runs that decided something |
 
 ## Continuous integration
 
 CI (`.ci/run`) installs what it uses and runs `make -j4 ci`, the checks that
-need no routed layout, each configuration's in a job of its own. Dry runs of
-`.ci/run` from a clean clone with an empty HOME passed in 9.0 minutes on a
-quiet machine (commit f90c74d) and in 15.9 minutes beside two sign-off runs
-(commit 134c4bc), within the aim of 20.
+need no routed layout, each configuration's in a job of its own. A dry run
+of `.ci/run` from a clean clone of commit 9d9573d with an empty HOME passed
+in 16.1 minutes beside the six sign-off runs of release 2.1's closing run,
+within the aim of 20. Release 2.0's dry runs took 9.0 minutes on a quiet
+machine and 15.9 beside two sign-off runs.
 
 | configuration | CI runs | left out of CI, and why |
 |---|---|---|
-| the reference model | its tests, and the vectors it writes compared with tests/cases | |
+| the reference model | its tests, and the vectors it writes compared with tests/cases; the same for release 2.1's patched copy | |
 | `ffe_half` | lock, design, testbench, coverage, mutants; flow through global placement with the floorplan check; equivalence of the placed netlist with the RTL; early sign-off of the placement | the checks of the routed layout, which `make signoff` runs |
 | `txffe` (release 1.0) | lock, design, testbench, coverage; early sign-off of the synthesized netlist | mutants, because its RTL and testbench are frozen and release 1.1's patched copy of both runs them in `txffe_eco`; `make signoff` runs them |
 | `txffe_eco` (release 1.1) | lock, design, testbench, coverage, mutants | early sign-off, because the ECO has no stage before its routed database, and the layout checks; `make signoff` runs them |
-| `ffe_half_g112` | lock, design; flow through global placement with the floorplan check (boxes, cell area after the scan swap, utilization) and its two bad inputs; early sign-off of the placement | testbench, coverage and mutants, because the grade has release 1.1's RTL and testbench, which `txffe_eco` runs at 903 ps; `make signoff` runs them at 853 ps |
+| `ffe_half_g112` | lock, design; flow through global placement with the spare cells and the floorplan check (boxes, cell area after the scan swap with spares, utilization, spares fixed and tied, spare flops apart from the chains) and its three bad inputs; early sign-off of the placement | testbench, coverage and mutants, because the base has release 1.1's RTL and testbench, which `txffe_eco` runs at 903 ps; `make signoff` runs them at 853 ps |
 | `txffe_g112` | lock, design; early sign-off of the synthesized netlist | as for `ffe_half_g112` |
+| `txffe_g112_eco` (release 2.1) | lock, design, testbench, coverage, mutants; the patched model's tests and vectors; the error insertion test on release 1.1's RTL, which must fail | early sign-off, because the ECO has no stage before its routed database, and the layout checks; `make signoff` runs them |
 
 ## Tools
 
@@ -299,12 +395,15 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 | `make ci` | the tests that CI runs, in the table below; `-j4` runs them side by side |
 | `make placement` | synthesis and placement of the partition |
 | `make grade` | the grade's layouts of both levels to GDS, with the partition's views and the top's abstract (`make grade-placement` stops the partition at global placement, with its floorplan check) |
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, then the ECO of release 1.1 and the grade's two levels, the sign-off command on all five configurations, and the project's own checks (`make checks`) on release 1.0's, the ECO's and the grade's layouts, those on release 1.0's also once on a bad input (`make check-faults`); `-j4` runs the configurations side by side |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, then the ECO of release 1.1, the grade's base of both levels and release 2.1's ECO on it, the sign-off command on all six configurations, and the project's own checks (`make checks`) on release 1.0's, release 1.1's ECO's, the base's and release 2.1's ECO's layouts, those on release 1.0's also once on a bad input (`make check-faults`); `-j4` runs the configurations side by side |
 | `make checks` | the own checks on the last sign-off runs (`TOP_LEVEL` and `HALF_LEVEL` name the configurations, release 1.0's by default): flat timing in both modes at SS and FF, insertion and skew, the skew report, SLVT share, IR sum, scan shift through every chain, and a four-state run |
 | `make handoff` | the hand-off views of both levels into build/handoff from their routed databases (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes, pin order, skew report), with a check of every view that is also run once on a copy with one view emptied; see [doc/integration.rst](doc/integration.rst) |
 | `make eco` | release 1.1's layout: the patched copy of the sources in build/eco/src, its synthesis, and the ECO on release 1.0's routed top in build/txffe_eco |
 | `make handoff-eco` | the hand-off views of release 1.1 into build/handoff_eco, from the ECO's layout and the partition's, with the same checks and a check that the pin order equals release 1.0's (and that check's bad input) |
-| `make handoff-g112` | the hand-off views of the grade into build/handoff_g112, from both grade levels, with the same checks and a check that the pin order equals release 1.1's |
+| `make err-eco` | release 2.1's ECO: the second patched copy of the sources in build/eco_err/src, its synthesis, and the ECO on the base's routed top in build/txffe_g112_eco |
+| `make fault-err-insert` | the error insertion test on release 1.1's RTL, which must fail |
+| `make doc/spare_clusters.rst` | the table of spare clusters, their places, contents and the cells that the ECO took |
+| `make handoff-g112` | the hand-off views of release 2.1 into build/handoff_g112, from the ECO's top and the base's partition, with the same checks and a check that the pin order equals release 1.1's |
 | `make picture` | the layout pictures in doc/ |
 | `make excerpts RUN_COMMIT=C` | short excerpts of the last sign-off reports into runs/ |
 | `make handoff-record RUN_COMMIT=C` | the skew report and pin order of the last hand-off into runs/ |

@@ -102,6 +102,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(word 1,$(subst :, ,
 include flow/handoff.mk
 include eco/eco.mk
 include eco/err_insert/err_insert.mk
+include eco/lp/lp.mk
 include flow/grade.mk
 
 build/%/placed_timing.rpt: build/%/placed.def

@@ -103,6 +103,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/err_insert/err_insert.mk
 include eco/lp/lp.mk
+include eco/lp/bench.mk
 include flow/grade.mk
 
 build/%/placed_timing.rpt: build/%/placed.def
@@ -135,7 +136,7 @@ PICTURE_WIDTH_txffe := 900
 
 final: build/ffe_half/final.gds
 views: $(VIEWS)
-floorplan: build/ffe_half/floorplan.ok build/ffe_half_g112/floorplan.ok
+floorplan: build/ffe_half/floorplan.ok build/ffe_half_g112/floorplan.ok build/ffe_half_lp/floorplan.ok
 placement: build/ffe_half/placed_timing.rpt
 equiv: build/ffe_half/equiv.ok
 picture: doc/ffe_half_placement.png doc/ffe_half_layout.png doc/txffe_layout.png doc/ffe_half_g112_layout.png doc/txffe_g112_layout.png
@@ -147,23 +148,26 @@ picture: doc/ffe_half_placement.png doc/ffe_half_layout.png doc/txffe_layout.png
 # patches, runs the mutants in txffe_eco. The grade's base has release 1.1's RTL and testbench,
 # so CI gives it the lock, design and early checks, and its testbench at 853 ps runs in the whole
 # sign-off. Release 2.1's ECO has RTL and a testbench of its own, which CI runs with coverage and
-# mutants.
+# mutants. Release 3.0's partition has release 1.x's RTL and testbench, which ffe_half runs, so CI
+# gives it the lock, design and early checks and the floorplan check; its top has RTL of its own
+# under release 1.1's testbench, which CI runs with coverage and mutants.
 # the bench builds take about 1 GB each
 SIGNOFF_JOBS ?= 5
 CI_DIR := build/ci
 CI_BENCHES := ffe_half:lock,design,bench,coverage,mutants txffe:lock,design,bench,coverage \
 	txffe_eco:lock,design,bench,coverage,mutants ffe_half_g112:lock,design txffe_g112:lock,design \
-	txffe_g112_eco:lock,design,bench,coverage,mutants
+	txffe_g112_eco:lock,design,bench,coverage,mutants ffe_half_lp:lock,design txffe_lp:lock,design,bench,coverage,mutants
 ci_checks = $(word 2,$(subst :, ,$(filter $(1):%,$(CI_BENCHES))))
 CI_EARLY := ffe_half:build/ffe_half/placed.def txffe:build/txffe/synth.v \
-	ffe_half_g112:build/ffe_half_g112/placed.def txffe_g112:build/txffe_g112/synth.v
+	ffe_half_g112:build/ffe_half_g112/placed.def txffe_g112:build/txffe_g112/synth.v \
+	ffe_half_lp:build/ffe_half_lp/placed.def txffe_lp:build/txffe_lp/synth.v
 ci_early = $(word 2,$(subst :, ,$(filter $(1):%,$(CI_EARLY))))
 
 CI_BENCH_TARGETS := $(foreach entry,$(CI_BENCHES),bench-$(word 1,$(subst :, ,$(entry))))
 CI_EARLY_TARGETS := $(foreach entry,$(CI_EARLY),early-$(word 1,$(subst :, ,$(entry))))
 .PHONY: $(CI_BENCH_TARGETS) $(CI_EARLY_TARGETS)
 bench: $(CI_BENCH_TARGETS)
-$(CI_BENCH_TARGETS): bench-%: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ERR_DESIGN)
+$(CI_BENCH_TARGETS): bench-%: $(ECO_DESIGN) $(GRADE_DESIGNS) $(ERR_DESIGN) $(LP_DESIGNS)
 	signoff run signoff/$*.toml --only $(call ci_checks,$*) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$*
 
 early: $(CI_EARLY_TARGETS)
@@ -177,11 +181,27 @@ model-check:
 	python3 model/gen_cases.py build/cases
 	diff -r -x 'err_*' build/cases tests/cases
 
-ci: model-check bench floorplan equiv early fault-floorplan-g112
+ci: model-check bench floorplan equiv early fault-floorplan-g112 lp-checks
 
 # full sign-off, partition first; the top's include names its own targets in SIGNOFF_TOP
 # (make -k signoff goes on past a level that fails)
-signoff: signoff-ffe_half scan-ffe_half $$(SIGNOFF_TOP)
+signoff: disk-space signoff-ffe_half scan-ffe_half $$(SIGNOFF_TOP)
+
+# A whole run of every release writes about 40 GB into build/, so it starts only with room for it.
+SIGNOFF_FREE_GB ?= 45
+.PHONY: disk-space
+disk-space:
+	mkdir -p $$(readlink -f build)
+	@free=$$(df -Pk build/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	echo "build/ has $$free GB free, the whole run needs $(SIGNOFF_FREE_GB) GB"; \
+	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then echo "FAIL disk-space: free $(SIGNOFF_FREE_GB) GB first"; exit 1; fi
+
+# One process of a top's sign-off run held 8 to 9 GB when the kernel stopped it for memory, with
+# four top runs and a partition's run side by side on the machine's 47 GB. So at most three run at a time: the grade's top
+# waits for release 1.0's, and release 2.1's ECO for release 1.1's, while release 3.0's runs in
+# the first three.
+signoff-txffe_g112: | signoff-txffe
+signoff-txffe_g112_eco: | signoff-txffe_eco
 
 signoff-ffe_half: build/ffe_half/final.gds $(VIEWS)
 	signoff run signoff/ffe_half.toml -j 4
@@ -191,4 +211,4 @@ scan-ffe_half: signoff-ffe_half
 
 clean:
 	rm -rf build/ffe_half build/txffe build/txffe_eco build/eco build/ffe_half_g112 build/txffe_g112 build/eco_err \
-		build/txffe_g112_eco build/signoff build/ci
+		build/txffe_g112_eco build/lp build/ffe_half_lp build/txffe_lp build/power build/signoff build/ci

@@ -1,10 +1,10 @@
 # the top's layout: release 1.0's, the ECO's with HANDOFF_TOP=txffe_eco, or the 112.5 GBd grade's
 # with HANDOFF_TOP=txffe_g112 (the base) or txffe_g112_eco (release 2.1's ECO), which take the
-# grade's partition
+# grade's partition, or release 3.0's with HANDOFF_TOP=txffe_lp and its own partition
 HANDOFF_TOP ?= txffe
 GRADE_TOPS := txffe_g112 txffe_g112_eco
-HANDOFF_HALF := $(if $(filter $(GRADE_TOPS),$(HANDOFF_TOP)),ffe_half_g112,ffe_half)
-HANDOFF_DIR := build/handoff$(if $(filter txffe_eco,$(HANDOFF_TOP)),_eco)$(if $(filter $(GRADE_TOPS),$(HANDOFF_TOP)),_g112)
+HANDOFF_HALF := $(if $(filter $(GRADE_TOPS),$(HANDOFF_TOP)),ffe_half_g112,$(if $(filter txffe_lp,$(HANDOFF_TOP)),ffe_half_lp,ffe_half))
+HANDOFF_DIR := build/handoff$(if $(filter txffe_eco,$(HANDOFF_TOP)),_eco)$(if $(filter $(GRADE_TOPS),$(HANDOFF_TOP)),_g112)$(if $(filter txffe_lp,$(HANDOFF_TOP)),_lp)
 HANDOFF_VIEWS := build/$(HANDOFF_HALF)/views
 HANDOFF_PERIOD_PS = $(call period_ps,$(HANDOFF_HALF))
 top_build := build/$(HANDOFF_TOP)

@@ -29,6 +29,9 @@ TARGETS["ffe_half_g112"] = dict(
     spares=True,
 )
 
+# Release 3.0's partition keeps the grade's boxes, spares and bound.
+TARGETS["ffe_half_lp"] = TARGETS["ffe_half_g112"]
+
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 SPARE = "spare_"
 

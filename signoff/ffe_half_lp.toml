@@ -12,6 +12,13 @@ gds = "build/ffe_half_lp/final.gds"
 start = "build/ffe_half/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# Release 1.1's partition drew 8.51 mW on its own workload. The revision's budget of 8.0 mW (6%
+# less) leaves room for the top's own cells and the SRAM gates within the top's target, which
+# counts the partition eight times.
+[[goal]]
+figure = "power_mw"
+max = 8.0
+
 # core_clk's func period in ps, which the constraints take
 [[mode]]
 name = "func"

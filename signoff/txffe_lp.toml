@@ -12,6 +12,16 @@ gds = "build/txffe_lp/final.gds"
 start = "build/txffe_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# Release 1.1's top drew 171.0 mW on the locked workload: eight partitions at 8.51 mW (68.1), the
+# fifteen SRAMs by their views (48.0), the fixed adders of the limits (38.5) and the top's own
+# cells (16.4). The views charge every clock edge, so the SRAM gates take nearly all of their
+# 48.0 mW in a workload that reads no SRAM; with the partition at 8.0 mW (64.0) and the top's own
+# cells 10% lower (14.8) the total comes to about 118 mW, and 125 mW leaves 7 mW for the gates'
+# own power and the SRAM reads of bring-up.
+[[goal]]
+figure = "power_mw"
+max = 125.0
+
 # core_clk's func period in ps, which the constraints take
 [[mode]]
 name = "func"
@@ -44,6 +54,17 @@ lef = "build/ffe_half_lp/views/ffe_half.lef"
 gds = "build/ffe_half_lp/final.gds"
 lib = { slow = "build/ffe_half_lp/views/ffe_half_slow.lib", typical = "build/ffe_half_lp/views/ffe_half_typical.lib", fast = "build/ffe_half_lp/views/ffe_half_fast.lib" }
 report = "build/signoff/ffe_half_lp/report.json"
+
+# the revision's own testbench: gates closed while idle, lane restarts, source changes, memory
+# access to idle lanes, capture aborts and resets in every state
+[[extra_bench]]
+top = "txffe_lp_tb"
+files = ["build/lp/src/tb/txffe_tb_pkg.sv", "build/lp/src/tb/txffe_cap_source.sv", "build/lp/src/tb/txffe_scoreboard.sv",
+         "tests/lp/gate_census_pkg.sv", "tests/lp/txffe_lp_tb.sv"]
+plusargs = ["+test=gates +reg_ns=0.5 +cap_ns=1.5", "+test=restart +reg_ns=0.5 +cap_ns=1.5",
+            "+test=sourcechange +reg_ns=0.5 +cap_ns=1.5", "+test=memories +reg_ns=0.5 +cap_ns=1.5",
+            "+test=abort +reg_ns=0.5 +cap_ns=1.5", "+test=stateresets +reset=core +reg_ns=0.5 +cap_ns=1.5",
+            "+test=stateresets +reset=capture +reg_ns=0.5 +cap_ns=1.5", "+test=stateresets +reset=front +reg_ns=0.5 +cap_ns=1.5"]
 
 [[inserted]]
 hold = { scan_en = 0 }

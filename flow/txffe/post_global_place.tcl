@@ -44,10 +44,25 @@ proc stitch {net flops} {
     return $net
 }
 
-# scan flops by clock
+# scan flops by clock, through the clock gates
+proc clock_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm CLK] getNet]
+    }
+}
+
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops([[[$inst findITerm CLK] getNet] getName]) $inst
+        lappend flops([[clock_root [[$inst findITerm CLK] getNet]] getName]) $inst
     }
 }
 foreach clock [array names flops] {

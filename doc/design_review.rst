@@ -7,7 +7,8 @@ documents. R13 was found after release 1.0 and is fixed in release 1.1 by an
 ECO on the released layout. R14 to R17 came from the review of the plan for
 the 112.5 GBd grade of release 2.0, and R18 to R22 from the review of the
 plan for release 2.1, which adds spare cells to both levels of the grade and
-error insertion by a metal-only ECO on its top. Each finding below names the
+error insertion by a metal-only ECO on its top, and R23 to R27 from the review
+of the plan for release 3.0, the low-power revision. Each finding below names the
 failing case, its severity, the fix that the specification now carries, or
 the reason for none, and the test or run that covers it.
 
@@ -94,6 +95,30 @@ R21   an ``ERR_INSERT`` write held through a core reset was    medium   the regi
 R22   the spare cluster named a mux cell, which the ASAP7      low      an AO22 in its place, which makes a mux with an inverter     the spare insertion step of the base's layout,
       libraries do not have, so a lookup of the cluster by                                                                           which stops when a master of the cluster is
       master name finds nothing for it                                                                                               missing
+R23   a gate on a lane's registers enabled by its run bit      high     each register gate's enable is that group's own load         locked sources and minreset runs on RTL and
+      stops the stop and start work of a stopped lane (no idle          condition and reset in the RTL, never a mode bit; an         both netlists; added restart, sourcechange and
+      word, LANE_CFG never taken, no seed loaded, row not               unselected generator is gated only while it holds zero, with abort runs; five gates enabled by a mode bit,
+      cleared), a gated unselected generator keeps its                  two assertions on that invariant                             each caught
+      power-up state and corrupts the ORed lane word, and a   
+      capture count gated by capturing misses its clears
+R24   the SRAM gates alone bring the locked workload, which    high     the locked workload's target is 125 mW, and the pattern      sign-off power of txffe_lp on the locked
+      reads no SRAM after bring-up, to about 125 mW, so a               workload (5% lower), the top's own cells (10% lower) and the workload and of its pattern variant, against
+      power target on it says nothing of the logic                      partition (8.0 mW) are targets of their own; the documents   release 1.1's layouts measured the same way
+                                                                        give the SRAM gates' saving apart                            (power targets check)
+R25   the plan's split of 171.0 mW took the macro group for    medium   the four parts as the command adds them (partitions 68.1,    the power breakdown of release 1.1 and 3.0,
+      SRAM power, but it also holds the fixed macro_mw adders           SRAM views 48.0, adders 38.5, top's own cells 16.4 mW), and  whose instance table by group plus the
+      and the eight partitions at their own run's figure, so            the logic target derived from the measured figure            partitions and the adders gives the total
+      the top's own cells are about 16.5 mW, not 55
+R26   no run of the locked testbench has four user-pattern     medium   the pattern workload is the locked run that reads every      sign-off's power check alone on the variants
+      lanes with a capture and an adaptation, the capture runs          lane's pattern memories longest, named at the constraints'   of txffe_eco and txffe_lp
+      set reg_clk and cap_clk faster than the constraints,              periods in a variant of each top configuration
+      which the power check refuses, and a configuration takes
+      one workload
+R27   an ICGx1 beside the SRAM clock pin takes 165 to 185 ps   medium   each gate is an ICGx2 of LVT, fed from the net above the     the project's clock tree check with the SRAM
+      at SS with about 330 ps of slew, so a gate balanced at            nearest leaf of its clock in the place of release 1.x's SRAM pins counted at SS and FF, and sign-off hold
+      its input lands the SRAM pin one gate delay late, over            clock buffer, so the tree balances the SRAM pin and the gate at FF at the top
+      the skew target, and takes that delay from the hold of            is tapped earlier
+      the SRAM's inputs at FF
 ===== ======================================================== ======== ============================================================ ==============================================
 
 The review of release 2.1 also made two conditions of the plan explicit. The

@@ -405,3 +405,27 @@ release 1.1's. ``make handoff-g112`` builds them into ``build/handoff_g112``.
 The base's partition
 differs from release 2.0's by its spare cells, so the views of release 2.0
 and release 2.1 must not be mixed either.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 106.25 GBd block with release 1.1's function, outline,
+pins, pin order and timing targets, at lower power. It drops into the place of
+release 1.1 in the chip. Its partition ``ffe_half_lp`` has the spare clusters
+of the grade, so its views must not be mixed with those of another release.
+``make handoff-lp`` builds its views into ``build/handoff_lp``, and their pin
+order equals release 1.1's.
+
+Every SRAM clock pin is behind a clock gate that opens only on a cycle in
+which the port is enabled, and 39 register groups of the top are behind gates
+that open only on their load conditions (Manganite-TXFFE specification,
+Release 3.0). In scan shift (``scan_en`` high) every gate is open. The
+register port, the lanes and the capture behave as in release 1.1, cycle for
+cycle.
+
+The power figures below are sign-off's power analysis at TT on the
+testbench's workloads. The SRAM views charge about 3 mW for a clocked SRAM
+whether its enable is high or not, so the SRAM gates' saving rests on that
+charge, which a real macro with its enable low would not draw in full. It is
+given apart from the logic's saving, which stands on its own.
+

@@ -901,3 +901,132 @@ limit
 
 The hand-off views of release 2.1 are the ECO's top with the base's
 partition, and their pin order equals release 1.1's.
+
+Release 3.0
+-----------
+
+Release 3.0 is a low-power revision of the 106.25 GBd block. It has release
+1.1's function, cycle for cycle, at 0.903 ns, in release 1.1's outline with
+its pins and pin order, so that it drops into the same place in the chip.
+Both levels are laid out again, with the grade's spare clusters
+(`Spare cells`_). The configurations are ``ffe_half_lp`` and ``txffe_lp``,
+of the modules ``ffe_half`` and ``txffe``. They include the locked limits of
+``ffe_half`` and ``txffe`` and run release 1.1's testbench unchanged, so the
+workload behind the power figures is release 1.1's own. The RTL changes are a
+patch in ``eco/lp/``, applied by a rule of its own to a third copy of the
+sources, made from release 1.1's patched copy, which only the revision's
+configurations read. The partition's RTL does not change.
+
+Every SRAM clock pin is behind a clock gate of the library (``ICG``, test
+enable on ``scan_en``), enabled by exactly the enable that the port already
+receives, so that no access moves by a cycle. The SRAM models hold their read
+data while disabled. A gate passes a rising edge of its clock only when its
+enable was high before that edge.
+
+=============================== ======== ===== =============================================
+gate                            clock    count enable
+=============================== ======== ===== =============================================
+``u_laneL.u_patB.u_gate``       core_clk 12    ``ce``: the lane reads its pattern, or a
+                                               register access to bank B
+``u_cap.u_bankK.u_gate_write``  cap_clk  2     ``wen``: a capture write to bank K
+``u_cap.u_bankK.u_gate_read``   core_clk 2     ``ren``: a read of bank K by the adapter or
+                                               the register port
+``u_tap.u_gate``                core_clk 1     ``ce``: the adapter, the table builder or the
+                                               register port owns the tap memory
+=============================== ======== ===== =============================================
+
+Register groups that hold their value for long stretches are behind 39
+further gates at the top, 1,292 registers in all. Each enable is that group's
+own load condition in release 1.1's RTL, with its synchronous reset where it
+has one, never a mode bit alone. A stopped lane therefore still does its stop
+and start work on every cycle: its generators load their seed or zero, its
+row is cleared, its valid bits flush, it sends the idle word and it takes
+``LANE_CFG`` under ``cfg_load``.
+
+================================= ========= ======================================================
+group                             registers enable
+================================= ========= ======================================================
+lane configuration, per lane      19        ``cfg_load`` (stopped and flushed)
+PRBS generator p, per lane        7 to 31   ``!run || source_q == p``
+``cfg_regs`` request              118       ``start``
+``cfg_regs`` pattern staging      32        reset, or a write to a stopped lane's pattern word 0
+``cfg_regs`` control registers    225       reset, or a write to a control or lane register
+``tbl_build`` store               232       ``store_en``
+``tbl_build`` entry pipeline      91        reset, or the builder not idle
+``droop_adapt`` pass count        32        reset, or the pass ending
+``droop_adapt`` walk, sample,     68        the states that load them (start, write, capture,
+update                                      update)
+``cap_if`` count                  10        ``cap_srst_n`` low, ``ready`` on an armed capture,
+                                            or a capture write
+``corridor`` table entry          16        a table write to any partition
+================================= ========= ======================================================
+
+An unselected PRBS generator is gated only while it holds zero. On every
+stopped cycle its gate is open and it loads zero, since ``source_q`` takes
+the same source on that edge, and zero is its own next state, so the lane
+word, the OR of the six generators, does not change while its gate is
+closed. Two assertions in ``lane_src`` check this in every testbench run:
+``source_q`` does not change while the lane runs, and an unselected
+generator is zero on the first running cycle. The enables are register
+outputs or short cones, and each gate's setup at SS is part of the sign-off
+timing.
+
+The layout keeps release 1.1's bus path: the output registers, port buffers,
+forwarded clock gate and delay line, and the output registers' clock subtree,
+which the partition's tree builds first with release 1.x's buffers. Each SRAM
+gate stands beside its macro in the place of release 1.x's SRAM clock buffer,
+fed from the net above the nearest leaf of its clock, so that the tree
+balances the SRAM's clock pin and the gate is tapped earlier by its own
+delay. The trees behind the register gates are built before the clock trees,
+which then balance each gate by the latency behind it.
+
+============================================ ========================== ==========================
+target                                       release 1.1                release 3.0
+============================================ ========================== ==========================
+top ``power_mw``, locked workload            171.0 mW                   at most 125 mW
+top ``power_mw``, pattern workload (power    98.06 mW                   at least 5% lower
+check alone, partitions not counted)
+top's own cells, locked workload             16.45 mW                   at least 10% lower, gates
+                                                                        included
+partition ``power_mw``                       8.51 mW                    at most 8.0 mW
+partition cell area after the scan swap      3,231.2 um2 (no spares)    at most 52.5% of the core
+                                                                        (3,257 um2), spares
+                                                                        included
+outline, pins, pin order                     release 1.1's              unchanged (frozen check)
+every other target at 0.903 ns               release 1.1's              met
+============================================ ========================== ==========================
+
+The pattern workload is the run of the locked testbench that reads the
+pattern memories of every lane longest, ``test=patterns``, at the
+constraints' clock periods (``+reg_ns=10 +cap_ns=4``). It is named in the
+``[power]`` table of a variant of each top configuration and measured with
+sign-off's power check alone, which counts no partition.
+
+The revision's own testbench (``tests/lp``) runs beside the locked one, on
+the revision's RTL and on both netlists, and in sign-off's coverage and
+mutants checks of ``txffe_lp``:
+
+========================= ===========================================================================
+run                       what it checks
+========================= ===========================================================================
+``gates``                 every memory and register group idle for 200 to 500 cycles, then accessed;
+                          the first read returns the new data, and a counter on every gate cell shows
+                          top register gates closed in the idle windows
+``restart``               lanes stopped in mid-pattern and mid-sequence and started again with a new,
+                          the same or a rewritten seed; every sample against the model
+``sourcechange``          every lane runs every source after every other (56 ordered pairs)
+``memories``              an idle lane's pattern memory and the tap memory written and read while the
+                          other lanes run, then played back
+``abort``                 a capture aborted after 1 to 1,023 samples by either reset and armed again;
+                          the new capture stores from row 0
+``stateresets`` (3 runs)  each reset at its minimum length while idle, running, loading tables,
+                          capturing and adapting
+========================= ===========================================================================
+
+The revision's SRAM models flag every rising edge of a clock pin while that
+port's enable is low, so every testbench run on RTL and netlists checks that
+the gates close. Scan shift opens every gate (``+sram_ungated`` turns the
+check off there). The four-state run checks that the enable and test enable
+of every gate are known once the three resets have acted. Each of these
+checks fails on release 1.1's copy, and five gates enabled by a mode bit in
+place of their registers' own load conditions are each caught.

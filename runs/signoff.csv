@@ -31,6 +31,22 @@ ffe_half_g112,setup_slack_ns,0.006253
 ffe_half_g112,synth_cells,20326
 ffe_half_g112,timed_endpoints,11148
 ffe_half_g112,wire_length_um,258625
+ffe_half_lp,bench_latency_cycles,8
+ffe_half_lp,bench_latency_spread_cycles,0
+ffe_half_lp,bench_symbols_per_cycle,96
+ffe_half_lp,cell_area_um2,3692.66
+ffe_half_lp,core_area_um2,6203.83
+ffe_half_lp,die_area_um2,6595.4
+ffe_half_lp,excepted_endpoints,768
+ffe_half_lp,exceptions,3
+ffe_half_lp,hold_slack_ns,0.009845
+ffe_half_lp,multicycles,-1
+ffe_half_lp,period_ns,0.903
+ffe_half_lp,power_mw,8.6588
+ffe_half_lp,setup_slack_ns,0.009245
+ffe_half_lp,synth_cells,20326
+ffe_half_lp,timed_endpoints,11148
+ffe_half_lp,wire_length_um,241033
 txffe,bench_latency_cycles,8
 txffe,bench_latency_spread_cycles,0
 txffe,bench_symbols_per_cycle,96

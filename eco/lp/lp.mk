@@ -68,8 +68,11 @@ signoff-ffe_half_lp: build/ffe_half_lp/final.gds $(LP_VIEWS) $(LP_DESIGNS) build
 scan-ffe_half_lp: signoff-ffe_half_lp
 	$(MAKE) build/checks_lp/scan/ffe_half.ok CHECKS_DIR=build/checks_lp HALF_LEVEL=ffe_half_lp TOP_LEVEL=txffe_lp
 
+# The top's power counts the partitions only in a whole run, so its figures are recorded by its
+# first whole run, and compared with the record by every later one.
+lp_top_record = $(if $(shell grep -s '^txffe_lp,power_mw,' runs/signoff.csv),,--record)
 signoff-txffe_lp: signoff-ffe_half_lp lp-final signoff/txffe_lp_power.toml build/txffe_eco/final.def
-	signoff run signoff/txffe_lp.toml -j 4
+	signoff run signoff/txffe_lp.toml -j 4 $(lp_top_record)
 
 own-checks-lp: signoff-txffe_lp
 	$(MAKE) -k checks TOP_LEVEL=txffe_lp HALF_LEVEL=ffe_half_lp CHECKS_DIR=build/checks_lp BENCH_FILES=$(LP_SRC)/tb/files.f

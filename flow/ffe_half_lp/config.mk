@@ -24,6 +24,7 @@ export RECOVER_POWER_PERCENT = 100
 
 
 # clock tree: the output registers' subtree as in release 1.x, the rest with buffers of at most
-# eight times the drive
+# eight times the drive, sink clusters driven by BUFx6f and a slew aim of 56 ps at the registers
 export PRE_CTS_TCL = $(LP_HALF_DIR)/pre_cts.tcl
-export CTS_MAIN_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 40
+export CTS_MAIN_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 40 \
+	-sink_clustering_buffer BUFx6f_ASAP7_75t_L -load_ratio 0.9

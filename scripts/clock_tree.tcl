@@ -3,12 +3,19 @@ set skew_limit 100.0
 
 # core_clk sinks
 # A sink's latency is taken midway between its early and late arrival, as sign-off takes it.
-# Clock gates and macros are no sinks of the tree.
+# Clock gates and macros are no sinks of the tree, except the SRAMs' clock pins where
+# CLOCK_TREE_SRAMS is 1 (release 3.0, whose SRAM gates the tree balances at the pins). Those
+# count in the skew, in a group of their own.
 set latencies {}
+set count_srams [expr {[info exists ::env(CLOCK_TREE_SRAMS)] && $::env(CLOCK_TREE_SRAMS) eq "1"}]
 foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
+    set group top
     if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-        continue
+        if {!$count_srams || ![string match fake* [get_property [get_lib_cells -of_objects $cell] name]]} {
+            continue
+        }
+        set group sram
     }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -17,11 +24,10 @@ foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered 
         continue
     }
     set name [get_full_name $pin]
-    set group top
     regexp {^(u_half\d+)/} $name -> group
     dict lappend latencies $group [list [expr {($early + $late) / 2.0}] $name]
 }
-if {[dict size $latencies] != 9} {
+if {[dict size $latencies] != 9 + $count_srams} {
     lappend failures "clock_tree: core_clk reaches registers in [lsort [dict keys $latencies]], not in the top and all eight partitions"
 }
 
@@ -44,7 +50,7 @@ dict for {group sinks} $latencies {
         }
     }
     puts $report [format "%-8s %7d %7d %9.1f %9.1f %9.1f" $group [llength $sinks] $spares $low [expr {$sum / [llength $sinks]}] $high]
-    if {$group ne "top" && $high > $worst_insertion} {
+    if {$group ni {top sram} && $high > $worst_insertion} {
         set worst_insertion $high
         set worst_sink [lindex $sorted end 1]
     }

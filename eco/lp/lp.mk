@@ -75,7 +75,7 @@ signoff-txffe_lp: signoff-ffe_half_lp lp-final signoff/txffe_lp_power.toml build
 	signoff run signoff/txffe_lp.toml -j 4 $(lp_top_record)
 
 own-checks-lp: signoff-txffe_lp
-	$(MAKE) -k checks TOP_LEVEL=txffe_lp HALF_LEVEL=ffe_half_lp CHECKS_DIR=build/checks_lp BENCH_FILES=$(LP_SRC)/tb/files.f
+	CLOCK_TREE_SRAMS=1 $(MAKE) -k checks TOP_LEVEL=txffe_lp HALF_LEVEL=ffe_half_lp CHECKS_DIR=build/checks_lp BENCH_FILES=$(LP_SRC)/tb/files.f
 
 SIGNOFF_TOP += scan-ffe_half_lp own-checks-lp
 

@@ -19,6 +19,7 @@ export SPARE_CLOCK = core_clk
 # clock tree: each SRAM gate stands beside its macro and is hung on the register tree after it
 # is built, in the place of release 1.x's SRAM clock buffer
 export SRAM_GATE_CELL = ICGx2_ASAP7_75t_L
+export SRAM_GATE_TAP_LEVEL = 2
 export PRE_CTS_TCL = $(LP_TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(LP_TOP_DIR)/post_cts.tcl
 export RECOVER_POWER_PERCENT = 100

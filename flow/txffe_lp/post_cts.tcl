@@ -35,6 +35,19 @@ foreach entry $::sram_gates {
             set feed [[[$block findInst $name] findITerm A] getNet]
         }
     }
+    # One level further up the tree, the gate's own delay is taken out of the SRAM pin's latency.
+    for {set level 1} {$level < $::env(SRAM_GATE_TAP_LEVEL)} {incr level} {
+        set parent ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set parent [$iterm getInst]
+            }
+        }
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]] || [$parent isDoNotTouch]} {
+            break
+        }
+        set feed [[$parent findITerm A] getNet]
+    }
     [$gate findITerm CLK] connect $feed
     $gate swapMaster $master
     $gate setDoNotTouch 1

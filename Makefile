@@ -139,7 +139,8 @@ views: $(VIEWS)
 floorplan: build/ffe_half/floorplan.ok build/ffe_half_g112/floorplan.ok build/ffe_half_lp/floorplan.ok
 placement: build/ffe_half/placed_timing.rpt
 equiv: build/ffe_half/equiv.ok
-picture: doc/ffe_half_placement.png doc/ffe_half_layout.png doc/txffe_layout.png doc/ffe_half_g112_layout.png doc/txffe_g112_layout.png
+picture: doc/ffe_half_placement.png doc/ffe_half_layout.png doc/txffe_layout.png doc/ffe_half_g112_layout.png doc/txffe_g112_layout.png \
+	doc/ffe_half_lp_layout.png doc/txffe_lp_layout.png
 
 # checks in CI, each configuration's in a job of its own, side by side under make -j
 # Both levels of a release run the same top testbench. Release 1.0's top runs its testbench and

@@ -429,3 +429,26 @@ whether its enable is high or not, so the SRAM gates' saving rests on that
 charge, which a real macro with its enable low would not draw in full. It is
 given apart from the logic's saving, which stands on its own.
 
+The figures come from the release run of commit 68399ca (sign-off's whole
+runs of both levels on the locked workload, and its power check on the
+pattern workload, with the partitions counted at their own run's figure).
+
+=========================================== ============ ============
+figure                                      release 1.1  release 3.0
+=========================================== ============ ============
+partition, its own workload                 8.51 mW      8.66 mW
+top, locked workload (every lane PRBS)      171.0 mW     124.2 mW
+of which the eight partitions               68.1 mW      69.3 mW
+of which the SRAMs by their views           48.0 mW      2.0 mW
+of which the fixed SRAM adders              38.5 mW      38.5 mW
+of which the top's own cells                16.45 mW     14.48 mW
+top, pattern workload (test=patterns)       166.1 mW     120.3 mW
+of which the SRAMs by their views           48.0 mW      2.6 mW
+of which the top's own cells                11.6 mW      10.0 mW
+=========================================== ============ ============
+
+The SRAM gates' saving is the fall of the SRAM views' figure, 46.0 mW on the
+locked workload and 45.4 mW on the pattern workload. The logic's saving is
+the top's own cells, 2.0 mW and 1.6 mW, with the 56 gates' own 0.07 mW and
+the spare cells' 0.12 mW in it. The fixed adders of 38.5 mW stay, since the
+static drop is judged at the requirements' SRAM powers.

@@ -975,9 +975,10 @@ The layout keeps release 1.1's bus path: the output registers, port buffers,
 forwarded clock gate and delay line, and the output registers' clock subtree,
 which the partition's tree builds first with release 1.x's buffers. Each SRAM
 gate stands beside its macro in the place of release 1.x's SRAM clock buffer,
-fed from the net above the nearest leaf of its clock, so that the tree
-balances the SRAM's clock pin and the gate is tapped earlier by its own
-delay. The trees behind the register gates are built before the clock trees,
+fed from the tree one level above the input of the nearest leaf of its clock,
+so that the gate is tapped earlier by its own delay and the SRAM's clock pin
+arrives with the registers. Fed at the leaf's input, as in release 3.0's
+run, the pins arrived up to 76 ps after the latest register at SS. The trees behind the register gates are built before the clock trees,
 which then balance each gate by the latency behind it.
 
 ============================================ ========================== ==========================

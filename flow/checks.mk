@@ -132,7 +132,7 @@ fault-xcheck:
 # short excerpts of the last sign-off reports, for the records (RUN_COMMIT names the run's commit)
 .PHONY: excerpts
 excerpts: runs/signoff_ffe_half.txt runs/signoff_txffe.txt runs/signoff_txffe_eco.txt runs/signoff_ffe_half_g112.txt runs/signoff_txffe_g112.txt \
-	runs/signoff_txffe_g112_eco.txt
+	runs/signoff_txffe_g112_eco.txt runs/signoff_ffe_half_lp.txt runs/signoff_txffe_lp.txt
 runs/signoff_%.txt: FORCE
 	test -n "$(RUN_COMMIT)"
 	python3 scripts/report_excerpt.py $(call level_report,$*) $(RUN_COMMIT) > $@.tmp

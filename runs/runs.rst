@@ -18,7 +18,10 @@ the end of global routing, which detailed routing receives, and, where it was
 read, the first pass before timing repair ahead of it (first / final).
 
 The rows of the 112.5 GBd grade, from release 1.1 at 853 ps on, are timed at
-853 ps, and the others at 903 ps. The ECO trials' row gives the worst setup
+853 ps, and the others at 903 ps. The rows of release 3.0's trials were built
+in the working build between commits 7607fb1 and 68399ca and measured with
+sign-off's power, slack and clock checks alone; they give the worst setup and
+hold of the trials. The ECO trials' row gives the worst setup
 of the first of the six mappings, at placement parasitics; the last one kept
 met it with +123 ps. The grade's layouts 1 and 2 were built with ``make`` in
 a build folder that already held earlier stages, layout 1 at four threads and
@@ -70,4 +73,13 @@ txffe release 2.1     9d9573d  route  +14.0    0        +7.6 1 / 1    0   66,681
 ffe_half_g112 2.1     9d9573d  route  +6.3     0        +8.3 45 / 23  0   3,623      g112_closing21.rst
 txffe_g112 2.1        9d9573d  route  +13.5    0        +7.8 4 / 1    0   66,768     g112_closing21.rst
 txffe_g112_eco 2.1    9d9573d  ECO    +13.5    0        +7.8 0        0   66,768     g112_closing21.rst
+ffe_half_lp trials    working  route  +6.3     0        +7.9 n/a      n/a n/a        lp_power.rst
+txffe_lp trials       working  route  +13.8    0        +8.8 n/a      n/a n/a        lp_power.rst
+ffe_half release 3.0  68399ca  route  +6.3     0        +9.3 25 / 3   0   3,621      lp_closing30.rst
+txffe_eco release 3.0 68399ca  ECO    +14.0    0        +7.6 0        0   66,681     lp_closing30.rst
+ffe_half_g112 3.0     68399ca  route  +6.3     0        +8.3 45 / 23  0   3,623      lp_closing30.rst
+txffe_g112_eco 3.0    68399ca  ECO    +13.5    0        +7.8 0        0   66,768     lp_closing30.rst
+ffe_half_lp 3.0       68399ca  route  +9.2     0        +9.8 n/a      0   3,693      lp_closing30.rst
+txffe_lp 3.0          68399ca  route  +15.8    0        +5.0 n/a      0   n/a        lp_closing30.rst
+txffe_lp SRAM taps    6bdfb90  route  +15.8    0        +6.5 n/a      n/a n/a        lp_closing30.rst
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================

@@ -10,7 +10,10 @@ eight hardened partitions (`ffe_half`) and 15 SRAMs. Release 2.0 adds a speed
 grade for lanes at 112.5 GBd, with the core clock at 1.171875 GHz: the same
 design, laid out again in the same outline and with the same pins. Release
 2.1 gives both levels of the grade spare cells and adds per-lane error
-insertion to its top as a metal-only ECO on them.
+insertion to its top as a metal-only ECO on them. Release 3.0 is a
+low-power revision of the 106.25 GBd block, with release 1.1's function,
+outline and pins, clock gates in front of every SRAM and on the top's
+register groups, and both levels laid out again.
 
 ![txffe layout](doc/txffe_layout.png)
 
@@ -19,7 +22,87 @@ partitions along the bottom edge, the pattern memories along the top edge of
 the arm, and the notch at the upper right. Release 1.1 adds one gate to it. [The routed partition](doc/ffe_half_layout.png)
 and [its placement](doc/ffe_half_placement.png) are beside it, with the
 grade's [routed top](doc/txffe_g112_layout.png) and [partition](doc/ffe_half_g112_layout.png),
-the base of release 2.1 with its spare cells, built from commit 1421ab6.
+the base of release 2.1 with its spare cells, built from commit 1421ab6, and
+release 3.0's [routed top](doc/txffe_lp_layout.png) and
+[partition](doc/ffe_half_lp_layout.png), whose final DEFs equal those of its
+release run on commit 68399ca.
+
+## Release 3.0
+
+Release 3.0 is commit 68399ca, a low-power revision of the 106.25 GBd
+block: release 1.1's function, cycle for cycle, at 0.903 ns, in release
+1.1's outline with its pins and pin order, laid out again at both levels with
+the grade's spare clusters (specification, section Release 3.0). Its
+configurations are `ffe_half_lp` and `txffe_lp`, which include the locked
+limits of `ffe_half` and `txffe` and run release 1.1's testbench unchanged.
+Its RTL change is the patch in [eco/lp](eco/lp), applied by its own rule to a
+third copy of the sources made from release 1.1's: a library clock gate in
+front of each of the 17 SRAM clock pins on the port's own enable, and 39
+register clock gates at the top over 1,292 registers, each on its group's own
+load conditions and reset. The partition's RTL does not change: the one group
+that holds there (16 registers) would save about 13 uW and its gate took the
+cell area over the 52.5% bound.
+
+The work started from a breakdown of release 1.1's 171.0 mW into the four
+parts that the sign-off command adds: the eight partitions at 8.51 mW (68.1),
+the SRAMs by their views (48.0), the fixed adders of the limits (38.5) and
+the top's own cells (16.45 mW), each level also by group and by unit
+([runs/lp_power.rst](runs/lp_power.rst), `make power-breakdown`). The
+record gives each measure's trials and saving. The SRAM gates took the SRAM
+views from 48.0 to 2.0 mW on the locked workload, which reads no SRAM after
+bring-up; a real macro with its enable low would not draw all of that, so
+the logic's targets stand apart from it. The top's own cells fell from
+16.45 to 14.48 mW (register gates, a tree of smaller buffers with BUFx6f
+sink drivers, the gates' 0.07 mW and the spares' 0.12 mW included), and the
+partition rose from 8.51 to 8.66 mW with the spare registers' leaves, after
+four trees were tried.
+
+The release run was made from a fresh clone of commit 68399ca with an empty
+build folder: `make -k -j4 THREADS=4 signoff`, which built releases 1.0 and
+1.1, release 2.1's base and ECO and release 3.0, ran the sign-off command on
+all eight configurations and both pattern workload variants, the own checks
+with their bad inputs on every release's layouts, release 3.0's power
+targets, breakdown and own testbench on its RTL and both netlists, and ended
+with status 0 in 144 minutes, with at most three top runs at a
+time and 33.7 GB of memory in use at the most
+([runs/lp_closing30.rst](runs/lp_closing30.rst)). `make handoff-lp` followed
+it. Every final DEF of releases 1.0, 1.1 and 2.1 equals release 2.1's run.
+
+- `ffe_half_lp` is not signed off: SIGNOFF OPEN, on its power goal alone
+  (8.66 mW against 8.0), listed in signoff/pending with the four trees tried
+  and what limits it. Every other check passed, the record check included.
+- `txffe_lp` is not signed off: SIGNOFF OPEN, on the port buffer `tool:`
+  row, whose reason holds here too, and on the levels item, which follows
+  the partition's open goal. Its goals passed (124.2 mW on the locked
+  workload, at most 125), as did its frozen check of release 1.1's ports,
+  pins, pin order and outline, equivalence with the revision's synthesis,
+  gatesim, coverage and mutants. Its figures were recorded by this first
+  whole run, since the power check counts the partitions only in a whole
+  run, so its record check was not compared; they are kept in the run's
+  record and not in runs/signoff.csv, because the top changed on main after
+  the release (below).
+- Releases 1.0, 1.1 and 2.1 kept their verdicts and recorded figures: `ffe_half` and `ffe_half_g112` SIGNOFF PASS, and
+  `txffe`, `txffe_eco`, `txffe_g112` and `txffe_g112_eco` SIGNOFF OPEN on the
+  port buffer row alone, with their own checks at release 2.1's figures.
+
+| power target | release 1.1 | release 3.0 | bound | result |
+|---|---|---|---|---|
+| top `power_mw`, locked workload | 171.0 mW | 124.2 mW | at most 125 mW | met (sign-off goal) |
+| top `power_mw`, pattern workload | 166.1 mW | 120.3 mW (-27.6%) | at least 5% lower | met (own check) |
+| top's own cells, locked workload | 16.45 mW | 14.48 mW (-12.0%) | at least 10% lower | met (own check) |
+| partition `power_mw` | 8.51 mW | 8.66 mW | at most 8.0 mW | missed, open |
+| of which: SRAM views, locked workload | 48.0 mW | 2.0 mW | given apart | |
+
+The top's clock tree check with the SRAM clock pins counted, which the plan
+asks for, was added after the release run (`CLOCK_TREE_SRAMS=1` in
+`own-checks-lp`) and run on the release run's layouts: the pins arrive 368 to
+398 ps at SS, against 285 to 325 ps for the registers, so the skew across
+the hierarchy is 112.5 ps at SS, over the 100 ps target (58.9 ps at FF).
+Without the SRAM pins, as in releases 1.x, it is 39.5 ps. A change on main
+after the release (commit 6bdfb90) taps each SRAM gate one level further up the tree:
+on the working build it gave 72.9 ps at SS and 38.9 ps at FF with the SRAM
+pins counted, setup +15.8 ps and hold +6.5 ps, but it has had no whole
+sign-off run nor release run, so release 3.0 stands as run.
 
 ## Release 2.1
 
@@ -92,7 +175,7 @@ only the documents and the run records.
 | nets rerouted | at most 80 | 74 |
 | ports, pins, pin order, outline | the base's | equal (frozen check); hand-off pin order equals release 1.1's |
 | setup at SS, hold at FF, 853 ps | slack >= 0 | +13.5 ps, +7.8 ps (the base's); new paths +100.9 ps and +63.0 ps |
-| static IR drop, DRC, LVS | the grade's | 2.11%, 0 violations, clean |
+| static IR drop, DRC, LVS | the grade's | top 0.70% VDD and 0.62% VSS, partition 0.26% each, sum 0.96% and 0.88% | 2.11%, 0 violations, clean |
 | equivalence with the patched RTL's synthesis, RTL check | pass | pass |
 
 ## Release 2.0
@@ -144,13 +227,13 @@ own checks on release 1.0's, release 1.1's and the grade's layouts), with
 | grade target | limit | result at 853 ps |
 |---|---|---|
 | setup at SS, 0.853 ns | slack >= 0 | partition +8.2 ps (bus at its pins; +31.0 ps inside), top +14.3 ps, flat +8.1 ps |
-| hold at SS and FF | slack >= 0 | partition +9.2 ps, top +7.8 ps, flat +7.8 ps (FF) |
+| hold at SS and FF | slack >= 0 | partition +9.8 ps, top +5.0 ps, flat +5.0 ps (FF) | partition +9.2 ps, top +7.8 ps, flat +7.8 ps (FF) |
 | longest crossing or reset bound | <= 0.85 ns | 0.85 ns |
 | bus window, high time, lane pair | +/-45 ps, 45 to 55%, 60 ps | -25.6 to +36.9 ps, 50.79 to 51.44%, 50.9 ps |
 | insertion, skew | 595 ps, 100 ps | 307.7 ps, 24.4 ps |
-| SLVT share of all cells | <= 28% | 10.65% |
-| static IR drop, summed | <= 3% per rail | 2.38% VDD, 2.34% VSS |
-| partition cell area after the scan swap | <= release 1.x's 3,231.4 um2 | 3,231.4 um2 (release 1.x's netlist) |
+| SLVT share of all cells | <= 28% | 8.27% partition, 6.38% top, 7.96% total | 10.65% |
+| static IR drop, summed | <= 3% per rail | top 0.70% VDD and 0.62% VSS, partition 0.26% each, sum 0.96% and 0.88% | 2.38% VDD, 2.34% VSS |
+| partition cell area after the scan swap | <= release 1.x's 3,231.4 um2 | 3,256.2 um2 (52.49%), of which spares 24.8 um2 | 3,231.4 um2 (release 1.x's netlist) |
 | outline, ports, pins, pin order | release 1.1's | equal (frozen check) |
 | latency, spread, symbols per cycle | 8, 0, 96 | 8, 0, 96 |
 
@@ -247,29 +330,31 @@ the same figures again. The grade's column comes from release 2.1's closing
 run (the base with spare cells), in the same way from the runs of
 `ffe_half_g112` and `txffe_g112` and the own checks on their layouts;
 release 2.0's figures for the grade without spares are in its own section
-above, and the ECO's in release 2.1's.
+above, and the ECO's in release 2.1's. Release 3.0's column comes from its
+release run on commit 68399ca, from the whole runs of `ffe_half_lp` and
+`txffe_lp` and the own checks on their layouts.
 
-| target | limit | release 1.x at 903 ps | grade's base at 853 ps (release 2.1) | check |
-|---|---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 | partition +6.3 ps (bus at its pins; +46.0 ps inside), top +14.0 ps, flat across both levels +6.2 ps | partition +6.3 ps (bus at its pins), top +13.5 ps, flat +6.2 ps | sign-off slack at each level; own flat timing |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | partition +8.3 ps, top +7.8 ps, flat +7.8 ps (FF) | sign-off slack; own flat timing |
-| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | flat +536.5 ps setup (SS), +7.8 ps hold (FF) | own flat timing |
-| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | 312.5 ps SS, 192.0 ps FF | own clock tree check, flat |
-| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | 35.5 ps SS, 29.0 ps FF, spare registers among the sinks | own clock tree check, flat |
-| bus against its fwd_clk, at the pins | +/-45 ps | -25.6 to +38.8 ps SS, -11.3 to +25.9 ps FF, all eight buses | -24.6 to +38.8 ps SS, -10.3 to +25.7 ps FF | own skew report, flat; the hand-off's report reads within 0.2 ps |
-| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | 50.63 to 51.24% | own skew report, flat |
-| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | 48.3 ps SS, 25.9 ps FF | own skew report, flat |
-| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | 12.50% partition, 6.86% top, 11.56% total | own VT share check |
-| static IR drop, both levels added, per rail | <= 3% | top 2.00% VDD and 1.97% VSS, partition 0.28% each, sum 2.28% and 2.25% | top 2.11% VDD and 2.08% VSS, partition 0.30% each, sum 2.41% and 2.38% | sign-off ir at each level; own sum. It rests on the SRAM powers that sign-off's power analysis takes from their typical Liberty views on the workload: 3.11 mW per 256x64, 3.78 mW per 128x64 and 3.11 mW for the 64x28 in release 1.x, each above the budgets, so the figure is an estimate on the high side |
-| cells | about 234,000 | 232,162 (24,194 a partition, 38,610 top) | 233,673 (24,303 a partition, of which 180 spares; 39,249 top, of which 645 spares) | own VT share count of the routed netlists |
-| partition cell area after the scan swap | grade: at most 52.5% of the core box (3,257 um2), spares included | 3,231.4 um2 (52.1%) | 3,256.2 um2 (52.49%), of which spares 24.8 um2; the base's bound is 52.5% of the core | own floorplan check |
-| outline | 130,200 um2 top, 6,600 um2 partition | 130,113.6 um2 and 6,595.4 um2 | the same, ports, pins and pin order equal release 1.1's | sign-off goals and the grade's frozen check |
-| pattern start to first sample | <= 11 cycles (grade: 8) | 8 | 8 | testbench workload, FIGURE |
-| latency spread over the eight partitions | 0 cycles | 0 | 0 | testbench workload, FIGURE |
-| symbols per lane per cycle | 96 | 96 | 96 | testbench workload, FIGURE |
-| coverage of lines and branches | >= 90% | top 91.1% and 93.5%, partition 100% | top 91.4% and 93.5%, partition 100% | sign-off coverage |
-| mutants caught | >= 85%, >= 70% in control | 30 of 30 and 20 of 20 at each level | 30 of 30 and 20 of 20 at each level | sign-off mutants |
-| power at TT on the workload | none | top 171.0 mW, with 8.51 mW in each partition | top 180.3 mW, with 8.92 mW in each partition | sign-off power |
+| target | limit | release 1.x at 903 ps | grade's base at 853 ps (release 2.1) | release 3.0 at 903 ps | check |
+|---|---|---|---|---|---|
+| setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 | partition +6.3 ps (bus at its pins; +46.0 ps inside), top +14.0 ps, flat across both levels +6.2 ps | partition +6.3 ps (bus at its pins), top +13.5 ps, flat +6.2 ps | partition +9.2 ps, top +15.8 ps, flat +9.2 ps | sign-off slack at each level; own flat timing |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | partition +8.3 ps, top +7.8 ps, flat +7.8 ps (FF) | partition +9.8 ps, top +5.0 ps, flat +5.0 ps (FF) | sign-off slack; own flat timing |
+| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | flat +536.5 ps setup (SS), +7.8 ps hold (FF) | flat +580.4 ps setup (SS), +5.0 ps hold (FF) | own flat timing |
+| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | 312.5 ps SS, 192.0 ps FF | 325.0 ps SS, 198.5 ps FF | own clock tree check, flat |
+| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | 35.5 ps SS, 29.0 ps FF, spare registers among the sinks | registers 39.5 ps SS, 40.2 ps FF; with the SRAM clock pins 112.5 ps SS (over the target) and 58.9 ps FF, checked after the run | own clock tree check, flat |
+| bus against its fwd_clk, at the pins | +/-45 ps | -25.6 to +38.8 ps SS, -11.3 to +25.9 ps FF, all eight buses | -24.6 to +38.8 ps SS, -10.3 to +25.7 ps FF | -24.4 to +35.8 ps SS, -11.9 to +23.8 ps FF | own skew report, flat; the hand-off's report reads within 0.2 ps |
+| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | 50.63 to 51.24% | 50.68 to 51.11% | own skew report, flat |
+| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | 48.3 ps SS, 25.9 ps FF | 50.7 ps SS, 27.1 ps FF | own skew report, flat |
+| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | 12.50% partition, 6.86% top, 11.56% total | 8.27% partition, 6.38% top, 7.96% total | own VT share check |
+| static IR drop, both levels added, per rail | <= 3% | top 2.00% VDD and 1.97% VSS, partition 0.28% each, sum 2.28% and 2.25% | top 2.11% VDD and 2.08% VSS, partition 0.30% each, sum 2.41% and 2.38% | top 0.70% VDD and 0.62% VSS, partition 0.26% each, sum 0.96% and 0.88% | sign-off ir at each level; own sum. It rests on the SRAM powers that sign-off's power analysis takes from their typical Liberty views on the workload: 3.11 mW per 256x64, 3.78 mW per 128x64 and 3.11 mW for the 64x28 in release 1.x, each above the budgets, so the figure is an estimate on the high side |
+| cells | about 234,000 | 232,162 (24,194 a partition, 38,610 top) | 233,673 (24,303 a partition, of which 180 spares; 39,249 top, of which 645 spares) | 238,452 (24,801 a partition, of which 180 spares; 40,044 top, of which 645 spares) | own VT share count of the routed netlists |
+| partition cell area after the scan swap | grade: at most 52.5% of the core box (3,257 um2), spares included | 3,231.4 um2 (52.1%) | 3,256.2 um2 (52.49%), of which spares 24.8 um2; the base's bound is 52.5% of the core | 3,256.2 um2 (52.49%), of which spares 24.8 um2 | own floorplan check |
+| outline | 130,200 um2 top, 6,600 um2 partition | 130,113.6 um2 and 6,595.4 um2 | the same, ports, pins and pin order equal release 1.1's | the same; ports, pins and pin order equal release 1.1's | sign-off goals and the grade's frozen check |
+| pattern start to first sample | <= 11 cycles (grade: 8) | 8 | 8 | 8 | testbench workload, FIGURE |
+| latency spread over the eight partitions | 0 cycles | 0 | 0 | 0 | testbench workload, FIGURE |
+| symbols per lane per cycle | 96 | 96 | 96 | 96 | testbench workload, FIGURE |
+| coverage of lines and branches | >= 90% | top 91.1% and 93.5%, partition 100% | top 91.4% and 93.5%, partition 100% | top 91.5% and 93.7% with the revision's own testbench (91.2% and 93.4% by the locked one alone), partition 100% | sign-off coverage |
+| mutants caught | >= 85%, >= 70% in control | 30 of 30 and 20 of 20 at each level | 30 of 30 and 20 of 20 at each level | 30 of 30 and 20 of 20 at each level | sign-off mutants |
+| power at TT on the workload | none | top 171.0 mW, with 8.51 mW in each partition | top 180.3 mW, with 8.92 mW in each partition | top 124.2 mW, with 8.66 mW in each partition (targets in the release 3.0 section) | sign-off power |
 
 The die is L-shaped, with a bounding box of 461.592 x 281.880 um (130,113.6
 um2, within the outline of 130,200 um2 in the limits) and 106,684.6 um2 less
@@ -301,6 +386,34 @@ Closed since the first full pass (commit 1bfd4db):
   integration).
 
 Open, in both grades unless named:
+
+- Release 3.0's partition draws 8.66 mW against its target of 8.0 mW
+  (release 1.1: 8.51 mW), after four trees (runs/lp_power.rst); its registers
+  and logic load every cycle of its workload, power recovery finds no slack
+  at 903 ps, and there is no cell area left for more gates. It is listed in
+  signoff/pending, and the top's levels item follows it.
+- Release 3.0's top, as released, has a skew of 112.5 ps at SS with the SRAM
+  clock pins counted, over the 100 ps target (the own check was extended
+  after the release run). Main feeds the SRAM gates one level further up
+  (72.9 ps on the working build), which has had no whole sign-off or release
+  run; its whole run will also record the top's figures, which are not in
+  runs/signoff.csv.
+- Release 3.0's own testbench checks that the register gates close only as a
+  count (top gates closed in idle windows, at least one beyond the SRAM
+  gates), and opening on the first access only through function; the gates
+  of stopped lanes' generators and configuration stay open in idle windows,
+  as their load conditions require. Its runs pace `reg_clk` and `cap_clk`
+  faster than their own periods, and its netlist runs start from unknown
+  values rather than sign-off's random starts.
+- Release 3.0's corridor holds its table entry registers between writes
+  where release 1.1 loaded them every cycle; no port differs, but a
+  register-by-register comparison with release 1.1's netlist would flag those
+  16 registers. Release 3.0's locked testbench alone reaches 93.4% of the
+  top's branches against release 1.1's 93.5% (93.7% with its own testbench).
+- The top's power of the pattern workload rests on one run of the locked
+  testbench whose lanes play their pattern memories for about 900 of its
+  133,000 cycles; the SRAM views charge every clock edge, so the SRAM gates'
+  saving there is the views' and not a measured macro's.
 
 - The top's port buffer item, a `tool:` row at `txffe`, `txffe_eco`,
   `txffe_g112` and `txffe_g112_eco`. Its reason is true at the grade's base
@@ -357,10 +470,11 @@ Open, in both grades unless named:
 | tb/ | self-checking top-level testbench |
 | tests/cases/ | vectors written by the model, with their generator (the err_* files by release 2.1's patched model) |
 | constraints/ | SDC of both levels, modes func and shift, for both grades (`CORE_PERIOD_PS`) |
-| flow/ | floorplan, power grid, placement, clock tree and routing settings and scripts; the grade's settings in flow/ffe_half_g112, flow/txffe_g112 and its make rules in flow/grade.mk; the spare cells in flow/common/spares.tcl |
+| flow/ | floorplan, power grid, placement, clock tree and routing settings and scripts; the grade's settings in flow/ffe_half_g112, flow/txffe_g112 and its make rules in flow/grade.mk; the spare cells in flow/common/spares.tcl; release 3.0's settings in flow/ffe_half_lp, flow/txffe_lp and its power recovery in flow/common/recover_power.tcl |
 | tools/ | the make include and scripts that name the synthesis, layout, simulation and equivalence tools, with their versions |
-| signoff/ | sign-off configuration and limits of every configuration (both levels of release 1.x, release 1.1's ECO, both levels of the grade, release 2.1's ECO), and the list of open items |
-| eco/ | release 1.1: the RTL and testbench patches, the ECO script on the routed top and its make rules; eco/err_insert: release 2.1's RTL, model and testbench patches, its ECO scripts and make rules |
+| signoff/ | sign-off configuration and limits of every configuration (both levels of release 1.x, release 1.1's ECO, both levels of the grade, release 2.1's ECO, both levels of release 3.0 and the pattern workload variants of releases 1.1 and 3.0), and the list of open items |
+| eco/ | release 1.1: the RTL and testbench patches, the ECO script on the routed top and its make rules; eco/err_insert: release 2.1's RTL, model and testbench patches, its ECO scripts and make rules; eco/lp: release 3.0's RTL and SRAM model patches and its make rules |
+| tests/lp/ | release 3.0's own testbench, gate census and four-state gate check; tests/faults/lp_bench holds the gating faults that it must catch |
 | runs/ | table of runs and records of the runs that decided something |
 
 ## Continuous integration
@@ -381,6 +495,8 @@ machine and 15.9 beside two sign-off runs.
 | `ffe_half_g112` | lock, design; flow through global placement with the spare cells and the floorplan check (boxes, cell area after the scan swap with spares, utilization, spares fixed and tied, spare flops apart from the chains) and its three bad inputs; early sign-off of the placement | testbench, coverage and mutants, because the base has release 1.1's RTL and testbench, which `txffe_eco` runs at 903 ps; `make signoff` runs them at 853 ps |
 | `txffe_g112` | lock, design; early sign-off of the synthesized netlist | as for `ffe_half_g112` |
 | `txffe_g112_eco` (release 2.1) | lock, design, testbench, coverage, mutants; the patched model's tests and vectors; the error insertion test on release 1.1's RTL, which must fail | early sign-off, because the ECO has no stage before its routed database, and the layout checks; `make signoff` runs them |
+| `ffe_half_lp` (release 3.0) | lock, design; flow through global placement with the spare cells and the floorplan check; early sign-off of the placement | testbench, coverage and mutants, because the partition's RTL and testbench are release 1.x's, which `ffe_half` runs; the layout checks, which `make signoff` runs |
+| `txffe_lp` (release 3.0) | lock, design, testbench, coverage and mutants with the revision's own testbench beside the locked one; early sign-off of the synthesized netlist; the revision's own testbench on its RTL, its four-state gate check, and their bad inputs (release 1.1's copy, five gating faults, a gate without reset) | the revision's own testbench on the netlists and the layout checks, which `make signoff` runs |
 
 ## Tools
 
@@ -395,7 +511,7 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 | `make ci` | the tests that CI runs, in the table below; `-j4` runs them side by side |
 | `make placement` | synthesis and placement of the partition |
 | `make grade` | the grade's layouts of both levels to GDS, with the partition's views and the top's abstract (`make grade-placement` stops the partition at global placement, with its floorplan check) |
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, then the ECO of release 1.1, the grade's base of both levels and release 2.1's ECO on it, the sign-off command on all six configurations, and the project's own checks (`make checks`) on release 1.0's, release 1.1's ECO's, the base's and release 2.1's ECO's layouts, those on release 1.0's also once on a bad input (`make check-faults`); `-j4` runs the configurations side by side |
+| `make signoff` | every release from a clean checkout: both levels of release 1.0 to GDS, release 1.1's ECO, the grade's base of both levels and release 2.1's ECO, and release 3.0's levels; the sign-off command on all eight configurations and on both pattern workload variants; the own checks on every release's layouts with their bad inputs; release 3.0's power targets, breakdown and own testbench. It stops at the start unless build/ has 45 GB free, and runs at most three top sign-offs at a time; `-j4` runs the rest side by side |
 | `make checks` | the own checks on the last sign-off runs (`TOP_LEVEL` and `HALF_LEVEL` name the configurations, release 1.0's by default): flat timing in both modes at SS and FF, insertion and skew, the skew report, SLVT share, IR sum, scan shift through every chain, and a four-state run |
 | `make handoff` | the hand-off views of both levels into build/handoff from their routed databases (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes, pin order, skew report), with a check of every view that is also run once on a copy with one view emptied; see [doc/integration.rst](doc/integration.rst) |
 | `make eco` | release 1.1's layout: the patched copy of the sources in build/eco/src, its synthesis, and the ECO on release 1.0's routed top in build/txffe_eco |
@@ -404,6 +520,10 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 | `make fault-err-insert` | the error insertion test on release 1.1's RTL, which must fail |
 | `make doc/spare_clusters.rst` | the table of spare clusters, their places, contents and the cells that the ECO took |
 | `make handoff-g112` | the hand-off views of release 2.1 into build/handoff_g112, from the ECO's top and the base's partition, with the same checks and a check that the pin order equals release 1.1's |
+| `make lp` | release 3.0's layouts of both levels: the third patched copy of the sources in build/lp/src, both levels to GDS with the partition's views and the top's abstract |
+| `make lp-checks` | release 3.0's own testbench on its RTL, the four-state gate check and their bad inputs (`make lp-bench-synth` and `lp-bench-final` run the testbench on the netlists) |
+| `make power-breakdown` | the power of releases 1.1 and 3.0 by group, unit and part, from their last sign-off runs; `make power-targets` checks the pattern workload's and the top's own cells' targets |
+| `make handoff-lp` | the hand-off views of release 3.0 into build/handoff_lp, with the same checks and a check that the pin order equals release 1.1's |
 | `make picture` | the layout pictures in doc/ |
 | `make excerpts RUN_COMMIT=C` | short excerpts of the last sign-off reports into runs/ |
 | `make handoff-record RUN_COMMIT=C` | the skew report and pin order of the last hand-off into runs/ |

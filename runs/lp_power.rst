@@ -153,8 +153,13 @@ against the lane's 898. The grade's spare clusters cost 0.12 mW at the top
 and 0.03 mW in the partition, and the partition's tree grew by the spare
 registers' leaves.
 
-Power recovery after the tree (``repair_timing -recover_power``) changed no
-cell in the partition: its paths end within 30 ps of the period at
-placement, and the repair keeps more than that for the wires to come.
+Power recovery after the tree (``repair_timing -recover_power``, with the bus
+path, the output registers' subtree, the clock gates and the spares held)
+changed no cell at either level: the partition's paths end within 30 ps of
+the period at placement and the top's within 13 ps, and the repair keeps more
+than that for the wires to come. The measure therefore saves nothing; the
+step stays in the flow, where it changes nothing. No hold buffer became
+unneeded either: the top has 1,382 against release 1.0's 482, from the gated
+trees and the SRAM pins, and none was removed.
 Rebuilding the partition's tree without a tree behind the tables' gates gave
 a slew of 3.8 ns at their registers, so the gated trees stay.

@@ -93,6 +93,14 @@ it. Every final DEF of releases 1.0, 1.1 and 2.1 equals release 2.1's run.
 | partition `power_mw` | 8.51 mW | 8.66 mW | at most 8.0 mW | missed, open |
 | of which: SRAM views, locked workload | 48.0 mW | 2.0 mW | given apart | |
 
+Against release 1.1, the routed partition has 24,801 cells and 3,692.7 um2 of
+cell area (24,194 and 3,620.9 um2; the spare clusters are 180 cells and
+24.8 um2 of it), and the top 40,044 cells and 5,403.6 um2 (38,610 and
+5,231.3 um2; 645 spare cells, 56 clock gates, and 1,382 hold buffers against 482
+in release 1.0). The partition's cell area after the scan swap, spares included,
+is 3,256.2 um2, 52.49% of the core box, within the 52.5% that the floorplan
+check holds.
+
 The top's clock tree check with the SRAM clock pins counted, which the plan
 asks for, was added after the release run (`CLOCK_TREE_SRAMS=1` in
 `own-checks-lp`) and run on the release run's layouts: the pins arrive 368 to
@@ -398,6 +406,11 @@ Open, in both grades unless named:
   (72.9 ps on the working build), which has had no whole sign-off or release
   run; its whole run will also record the top's figures, which are not in
   runs/signoff.csv.
+- Release 3.0's downsizing and threshold voltage measure saves nothing: the
+  flow's power recovery after the tree changes no cell at either level,
+  since the paths keep less slack than the repair holds back for the wires.
+  The top has 1,382 hold buffers against release 1.0's 482, and none was
+  removed.
 - Release 3.0's own testbench checks that the register gates close only as a
   count (top gates closed in idle windows, at least one beyond the SRAM
   gates), and opening on the first access only through function; the gates
@@ -481,10 +494,10 @@ Open, in both grades unless named:
 
 CI (`.ci/run`) installs what it uses and runs `make -j4 ci`, the checks that
 need no routed layout, each configuration's in a job of its own. A dry run
-of `.ci/run` from a clean clone of commit 9d9573d with an empty HOME passed
-in 16.1 minutes beside the six sign-off runs of release 2.1's closing run,
-within the aim of 20. Release 2.0's dry runs took 9.0 minutes on a quiet
-machine and 15.9 beside two sign-off runs.
+of `.ci/run` from a clean clone of commit 8c26fe4 with an empty HOME passed
+in 14.4 minutes on an otherwise quiet machine, within the aim of 20; one of
+commit ae333fb took 19.4 minutes beside two sign-off runs. Release 2.1's dry
+run took 16.1 minutes beside its six sign-off runs.
 
 | configuration | CI runs | left out of CI, and why |
 |---|---|---|

@@ -31,8 +31,8 @@ FF). ``txffe_lp``'s levels item follows the partition's open goal.
 ``txffe_lp``'s record check was not compared: its first whole run wrote its
 17 figures, because the power check counts the partitions only in a whole
 run. The top's layout changed on main after the release (the SRAM gates'
-taps, below), so those figures are kept here and not in ``runs/signoff.csv``,
-and the next whole run on main records its own.
+taps, below), so those figures are kept here, and ``runs/signoff.csv`` holds
+those of main's top from its own whole run.
 
 ============================ ======================= ========================
 ``txffe_lp`` figure          recorded by the run     ``ffe_half_lp``
@@ -94,5 +94,13 @@ working build (the same partition, the top rebuilt) sign-off's slack, clock
 and power checks alone gave setup +15.8 ps and hold +6.5 ps, the top's own
 power unchanged, and the own flat check gave a skew of 72.9 ps at SS and
 38.9 ps at FF with the SRAM pins counted (SRAM pins 331.3 to 360.2 ps at SS).
-That layout has had no whole sign-off run, no own checks beyond flat timing,
-and no release run.
+A whole sign-off run of main's working build at commit 45a4c34 (``make -k -j3
+signoff-txffe_lp``, which ran the partition's whole run again, then the
+top's with ``--record``) gave ``ffe_half_lp`` SIGNOFF OPEN on its power goal
+and ``txffe_lp`` SIGNOFF OPEN on the same two items as the release run
+(port buffers, levels), with 124.2 mW, setup +15.8 ps and hold +6.5 ps. Its
+figures are now in ``runs/signoff.csv``. The own checks on that layout
+(``CLOCK_TREE_SRAMS=1``) all pass: flat setup +9.2 ps at SS, hold +6.5 ps at
+FF, skew 72.9 ps at SS and 38.9 ps at FF with the SRAM pins counted, SLVT
+8.05% of 238,077 cells, IR sum 0.955% and 0.876%, scan shift through every
+chain. That layout has had no release run: release 3.0 is the run above.

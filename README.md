@@ -79,8 +79,8 @@ it. Every final DEF of releases 1.0, 1.1 and 2.1 equals release 2.1's run.
   gatesim, coverage and mutants. Its figures were recorded by this first
   whole run, since the power check counts the partitions only in a whole
   run, so its record check was not compared; they are kept in the run's
-  record and not in runs/signoff.csv, because the top changed on main after
-  the release (below).
+  record, and runs/signoff.csv holds those of main's top, which changed
+  after the release (below).
 - Releases 1.0, 1.1 and 2.1 kept their verdicts and recorded figures: `ffe_half` and `ffe_half_g112` SIGNOFF PASS, and
   `txffe`, `txffe_eco`, `txffe_g112` and `txffe_g112_eco` SIGNOFF OPEN on the
   port buffer row alone, with their own checks at release 2.1's figures.
@@ -108,9 +108,11 @@ asks for, was added after the release run (`CLOCK_TREE_SRAMS=1` in
 the hierarchy is 112.5 ps at SS, over the 100 ps target (58.9 ps at FF).
 Without the SRAM pins, as in releases 1.x, it is 39.5 ps. A change on main
 after the release (commit 6bdfb90) taps each SRAM gate one level further up the tree:
-on the working build it gave 72.9 ps at SS and 38.9 ps at FF with the SRAM
-pins counted, setup +15.8 ps and hold +6.5 ps, but it has had no whole
-sign-off run nor release run, so release 3.0 stands as run.
+a whole sign-off run of it on commit 45a4c34 gave the same verdicts
+(`txffe_lp` OPEN on the port buffer row and levels, 124.2 mW, setup
++15.8 ps, hold +6.5 ps), and its own checks pass with 72.9 ps of skew at SS
+and 38.9 ps at FF with the SRAM pins counted. It has had no release run, so
+release 3.0 stands as run ([runs/lp_closing30.rst](runs/lp_closing30.rst)).
 
 ## Release 2.1
 
@@ -403,9 +405,8 @@ Open, in both grades unless named:
 - Release 3.0's top, as released, has a skew of 112.5 ps at SS with the SRAM
   clock pins counted, over the 100 ps target (the own check was extended
   after the release run). Main feeds the SRAM gates one level further up
-  (72.9 ps on the working build), which has had no whole sign-off or release
-  run; its whole run will also record the top's figures, which are not in
-  runs/signoff.csv.
+  (72.9 ps, whole sign-off run and own checks on commit 45a4c34, whose
+  figures runs/signoff.csv now records), but has had no release run.
 - Release 3.0's downsizing and threshold voltage measure saves nothing: the
   flow's power recovery after the tree changes no cell at either level,
   since the paths keep less slack than the repair holds back for the wires.

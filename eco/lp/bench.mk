@@ -146,6 +146,35 @@ lp-fault-sram: $(LP_BENCH_DIR)/release11/files.f
 lp-fault-census: $(LP_BENCH_DIR)/release11/gates.log
 	$(call lp_expect_failure,cat $<; $(call lp_passed,$<),$(LP_BENCH_DIR)/release11/census.log,ERROR.gate.census,gate census)
 
+# the revision's copy with one gate changed, on which the gate census must fail: the control
+# registers' gate held open (one top gate fewer closed through the quiet windows), and the corridor
+# entry's gate held closed (closed, and never opened after the quiet windows)
+LP_CENSUS_FAULTS := open closed
+LP_CENSUS_FILE_open := cfg_regs.sv
+LP_CENSUS_EDIT_open := s/\.enable([[:space:]]+)\(control_load\)/.enable\1(1'b1)/
+LP_CENSUS_FILE_closed := corridor.sv
+LP_CENSUS_EDIT_closed := s/\.enable([[:space:]]+)\(\|tbl_we_in\)/.enable\1(1'b0)/
+LP_CENSUS_EXPECT_open := ERROR.gate.census:.top.gates.27.closed.and.29.open
+LP_CENSUS_EXPECT_closed := ERROR.gate.census:.closed.in.the.quiet.windows.and.never.opened.after.them:.*u_corridor.u_entry_gate
+$(foreach fault,$(LP_CENSUS_FAULTS),$(eval LP_PLUSARGS_census_$(fault) := +census))
+
+$(LP_BENCH_DIR)/census_%/files.f: $(LP_DESIGNS) FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	sed -E "$(LP_CENSUS_EDIT_$*)" $(LP_SRC)/rtl/$(LP_CENSUS_FILE_$*) > $(@D)/rtl/$(LP_CENSUS_FILE_$*)
+	test $$(diff $(LP_SRC)/rtl/$(LP_CENSUS_FILE_$*) $(@D)/rtl/$(LP_CENSUS_FILE_$*) | grep -c '^>') -eq 1 || \
+		{ echo "FAIL lp-fault-census-$*: the edit did not change exactly one line"; exit 1; }
+	$(call lp_file_list,$(patsubst $(LP_SRC)/rtl/$(LP_CENSUS_FILE_$*),$(@D)/rtl/$(LP_CENSUS_FILE_$*),$(call lp_design_files,$(LP_SRC)/designs/txffe_lp.json)),$(LP_TB_FILES),$@)
+
+.PHONY: lp-fault-census-gates
+lp-fault-census-gates: $(foreach fault,$(LP_CENSUS_FAULTS),$(LP_BENCH_DIR)/census_$(fault)/gates.log)
+	@status=0; for fault in $(LP_CENSUS_FAULTS); do log=$(LP_BENCH_DIR)/census_$$fault/gates.log; \
+		case $$fault in open) pattern="$(LP_CENSUS_EXPECT_open)";; closed) pattern="$(LP_CENSUS_EXPECT_closed)";; esac; \
+		if $(call lp_passed,$$log) || ! grep -qE "$$pattern" $$log; then echo "gate held $$fault: no census failure, see $$log"; status=1; \
+		else echo "gate held $$fault: $$(grep -m1 -E "$$pattern" $$log | sed 's/^[0-9.]* *//')"; fi; done; \
+	if [ $$status -ne 0 ]; then echo "FAIL lp-fault-census-gates"; exit 1; fi; \
+	echo "the gate census fails on both bad inputs as it must"
+
 # gates enabled by a mode bit instead of their registers' own load conditions, each written into a
 # copy of release 1.1's RTL as the enable would act, and the run that must fail
 LP_FAULTS := valid_run seed_run unselected row_run count_ready
@@ -170,4 +199,4 @@ lp-bench-faults: $(foreach fault,$(LP_FAULTS),$(LP_BENCH_DIR)/fault_$(fault)/$(L
 	echo "lp bench faults: $$caught of $(words $(LP_FAULTS)) caught"; \
 	if [ $$caught -ne $(words $(LP_FAULTS)) ]; then echo "FAIL lp-bench-faults"; exit 1; fi
 
-lp-checks: lp-bench lp-xcheck lp-fault-xcheck lp-fault-sram lp-fault-census lp-bench-faults
+lp-checks: lp-bench lp-xcheck lp-fault-xcheck lp-fault-sram lp-fault-census lp-fault-census-gates lp-bench-faults

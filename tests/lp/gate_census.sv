@@ -9,6 +9,7 @@ module gate_census_probe (
     path = $sformatf("%m");
     gate_census_pkg::clock_edges[path] = 0;
     gate_census_pkg::gated_edges[path] = 0;
+    gate_census_pkg::active_edges[path] = 0;
   end
 
   always @(posedge CLK) begin
@@ -20,6 +21,9 @@ module gate_census_probe (
   always @(posedge GCLK) begin
     if (gate_census_pkg::quiet && GCLK === 1'b1) begin
       gate_census_pkg::gated_edges[path]++;
+    end
+    if (gate_census_pkg::armed && !gate_census_pkg::quiet && GCLK === 1'b1) begin
+      gate_census_pkg::active_edges[path]++;
     end
   end
 

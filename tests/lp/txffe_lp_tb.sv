@@ -558,6 +558,7 @@ module txffe_lp_tb;
     wait_reg(4);
     @(negedge core_clk);
     gate_census_pkg::quiet = 1;
+    gate_census_pkg::armed = 1;
     wait_core(cycles);
     @(negedge core_clk);
     gate_census_pkg::quiet = 0;
@@ -571,43 +572,67 @@ module txffe_lp_tb;
     return 0;
   endfunction
 
-  // Every SRAM clock pin has its own gate, so more top gates than SRAM clock pins closed through the
-  // quiet windows means that at least one register group of the top is gated as well.
+  // The gates that the quiet windows must find closed and open, by level. Closed at the top: the
+  // 17 SRAM clock pins' gates and 11 register groups' gates; open: each lane's six PRBS generators
+  // and its configuration registers, which a stopped lane loads every cycle (its stop and start work).
+  // In each partition every gate is closed but the forwarded clock generator's, which runs whenever
+  // the core clock does. The counts are the same for the RTL and the netlists, whose synthesis keeps
+  // every gate (the four-state run counts 424 of them).
   localparam int SRAM_CLOCK_PINS = 12 + 2 * 2 + 1;
+  localparam int TOP_CLOSED = SRAM_CLOCK_PINS + 11;
+  localparam int TOP_OPEN = 4 * 7;
+  localparam int HALF_CLOSED = 8 * 45;
+  localparam int HALF_OPEN = 8 * 1;
 
+  // Every gate closed through the quiet windows must also pass edges outside them after the first
+  // window: the first access of its memory or group opens it.
   function automatic void census_verdict();
     int top_closed;
     int top_open;
     int half_closed;
     int half_open;
+    int never_opened;
     int listed;
+    bit list_all;
     top_closed = 0;
     top_open = 0;
     half_closed = 0;
     half_open = 0;
+    never_opened = 0;
     listed = 0;
+    list_all = $test$plusargs("census_list");
     foreach (gate_census_pkg::clock_edges[path]) begin
+      bit closed;
       if (gate_census_pkg::clock_edges[path] == 0)
         continue;
+      closed = gate_census_pkg::gated_edges[path] == 0;
       if (in_partition(path)) begin
-        if (gate_census_pkg::gated_edges[path] == 0)
+        if (closed)
           half_closed++;
         else
           half_open++;
-      end else if (gate_census_pkg::gated_edges[path] == 0) begin
+      end else if (closed) begin
         top_closed++;
       end else begin
         top_open++;
-        if (listed++ < 40)
-          $display("gate census: open in the quiet windows, %0d of %0d edges: %s", gate_census_pkg::gated_edges[path],
-                   gate_census_pkg::clock_edges[path], path);
       end
+      if (closed && gate_census_pkg::active_edges[path] == 0) begin
+        never_opened++;
+        fail($sformatf("gate census: closed in the quiet windows and never opened after them: %s", path));
+      end
+      if (list_all || (!closed && !in_partition(path) && listed++ < 40))
+        $display("gate census: %s in the quiet windows, %0d of %0d edges, %0d edges outside them: %s",
+                 closed ? "closed" : "open", gate_census_pkg::gated_edges[path], gate_census_pkg::clock_edges[path],
+                 gate_census_pkg::active_edges[path], path);
     end
-    $display("gate census: %0d quiet core cycles; top gates %0d closed, %0d open; partition gates %0d closed, %0d open",
-             gate_census_pkg::quiet_cycles, top_closed, top_open, half_closed, half_open);
-    if (top_closed <= SRAM_CLOCK_PINS)
-      fail($sformatf("gate census: %0d top gates closed through the quiet windows, expected more than the %0d SRAM clock pins",
-                     top_closed, SRAM_CLOCK_PINS));
+    $display("gate census: %0d quiet core cycles; top gates %0d closed, %0d open; partition gates %0d closed, %0d open; %0d closed gates never opened after",
+             gate_census_pkg::quiet_cycles, top_closed, top_open, half_closed, half_open, never_opened);
+    if (top_closed != TOP_CLOSED || top_open != TOP_OPEN)
+      fail($sformatf("gate census: top gates %0d closed and %0d open through the quiet windows, expected %0d and %0d",
+                     top_closed, top_open, TOP_CLOSED, TOP_OPEN));
+    if (half_closed != HALF_CLOSED || half_open != HALF_OPEN)
+      fail($sformatf("gate census: partition gates %0d closed and %0d open through the quiet windows, expected %0d and %0d",
+                     half_closed, half_open, HALF_CLOSED, HALF_OPEN));
   endfunction
 
   // lanes on tables, with user patterns of a few rows where a lane plays one

@@ -6,9 +6,11 @@ include tools/simulate.mk
 LP_BENCH_DIR := build/lp/bench
 lp_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-# runs, each with its own plusargs, all with reg_clk and cap_clk faster than their own rate
-LP_RUNS := gates restart sourcechange memories abort core_resets capture_resets front_resets
+# runs, each with its own plusargs, with reg_clk and cap_clk faster than their own rate, and the gate
+# test once more at the clocks' own periods (the testbench's defaults, those of the constraints)
+LP_RUNS := gates restart sourcechange memories abort core_resets capture_resets front_resets gates_paced
 LP_PLUSARGS_gates := +test=gates +census
+LP_PLUSARGS_gates_paced := +test=gates +census
 LP_PLUSARGS_restart := +test=restart
 LP_PLUSARGS_sourcechange := +test=sourcechange
 LP_PLUSARGS_memories := +test=memories
@@ -17,6 +19,7 @@ LP_PLUSARGS_core_resets := +test=stateresets +reset=core
 LP_PLUSARGS_capture_resets := +test=stateresets +reset=capture
 LP_PLUSARGS_front_resets := +test=stateresets +reset=front
 LP_CLOCKS := +reg_ns=0.5 +cap_ns=1.5
+lp_clocks = $(if $(filter %_paced,$(1)),,$(LP_CLOCKS))
 
 # sources: the kit's cell models, the SRAM models that check their clock gates, the design and the
 # testbench
@@ -60,7 +63,7 @@ $(LP_BENCH_DIR)/%/files.f: $(LP_DESIGNS) FORCE
 
 # one run; its log ends with the simulator's exit status, and the summary judges it
 $(LP_BENCH_DIR)/%.log: $$(@D)/files.f FORCE
-	$(SIMULATE_RUN) -f $(@D)/files.f --top txffe_lp_tb $(LP_PLUSARGS_$(notdir $*)) $(LP_CLOCKS) \
+	$(SIMULATE_RUN) -f $(@D)/files.f --top txffe_lp_tb $(LP_PLUSARGS_$(notdir $*)) $(call lp_clocks,$(notdir $*)) \
 		$(LP_PLUSARGS_$(notdir $(@D))) > $@.tmp 2>&1; echo "exit $$?" >> $@.tmp
 	mv $@.tmp $@
 
@@ -93,14 +96,14 @@ lp-bench-netlist: $(call lp_logs,netlist)
 	$(call lp_summary,netlist,$(LP_NETLIST) $(LP_HALF_NETLIST))
 
 # Release 1.1 has the same function without the gates, so every run passes there with the SRAM
-# models' check turned off, except the gate census, which must fail.
-lp-bench-release11: $(call lp_logs,release11)
-	@passed=0; for run in $(filter-out gates,$(LP_RUNS)); do log=$(LP_BENCH_DIR)/release11/$$run.log; \
+# models' check turned off, except the gate census, which must fail (its paced run is left out).
+lp-bench-release11: $(filter-out %/gates_paced.log,$(call lp_logs,release11))
+	@passed=0; for run in $(filter-out gates gates_paced,$(LP_RUNS)); do log=$(LP_BENCH_DIR)/release11/$$run.log; \
 		if $(call lp_passed,$$log); then echo "run $$run: pass"; passed=$$((passed + 1)); \
 		else echo "run $$run: FAIL, $$($(call lp_first_error,$$log))"; fi; done; \
 	grep -h "gate census" $(LP_BENCH_DIR)/release11/gates.log; \
-	echo "lp bench on release 1.1: $$passed of $(words $(filter-out gates,$(LP_RUNS))) runs pass"; \
-	if [ $$passed -ne $(words $(filter-out gates,$(LP_RUNS))) ]; then echo "FAIL lp-bench-release11: see $(LP_BENCH_DIR)/release11"; exit 1; fi; \
+	echo "lp bench on release 1.1: $$passed of $(words $(filter-out gates gates_paced,$(LP_RUNS))) runs pass"; \
+	if [ $$passed -ne $(words $(filter-out gates gates_paced,$(LP_RUNS))) ]; then echo "FAIL lp-bench-release11: see $(LP_BENCH_DIR)/release11"; exit 1; fi; \
 	if $(call lp_passed,$(LP_BENCH_DIR)/release11/gates.log) || ! grep -q "ERROR gate census" $(LP_BENCH_DIR)/release11/gates.log; then \
 		echo "FAIL lp-bench-release11: the gate census passes without the gates"; exit 1; fi; \
 	echo "LP BENCH PASS on release 1.1, the gate census failing as it must"

@@ -620,7 +620,9 @@ module txffe_lp_tb;
         never_opened++;
         fail($sformatf("gate census: closed in the quiet windows and never opened after them: %s", path));
       end
-      if (list_all || (!closed && !in_partition(path) && listed++ < 40))
+      if (!closed && !in_partition(path))
+        listed++;
+      if (list_all || (!closed && !in_partition(path) && listed <= 40))
         $display("gate census: %s in the quiet windows, %0d of %0d edges, %0d edges outside them: %s",
                  closed ? "closed" : "open", gate_census_pkg::gated_edges[path], gate_census_pkg::clock_edges[path],
                  gate_census_pkg::active_edges[path], path);

@@ -116,9 +116,10 @@ R26   no run of the locked testbench has four user-pattern     medium   the patt
       one workload
 R27   an ICGx1 beside the SRAM clock pin takes 165 to 185 ps   medium   each gate is an ICGx2 of LVT in the place of release 1.x's   the project's clock tree check with the SRAM
       at SS with about 330 ps of slew, so a gate balanced at            SRAM clock buffer, fed from the tree one level above the     pins counted at SS and FF (CLOCK_TREE_SRAMS),
-      its input lands the SRAM pin one gate delay late, over            nearest leaf's input; fed at the leaf's input, as in release and sign-off hold at FF at the top
-      the skew target, and takes that delay from the hold of            3.0's run, the pins came 76 ps after the latest register at
-      the SRAM's inputs at FF                                           SS (skew 112.5 ps), one level up 72.9 ps of skew
+      its input lands the SRAM pin one gate delay late, over            nearest leaf's input; fed at the leaf's input, as in release and sign-off hold at FF at the top, in the
+      the skew target, and takes that delay from the hold of            3.0's first release run, the pins came 76 ps after the       release run of the taps
+      the SRAM's inputs at FF                                           latest register at SS (skew 112.5 ps), and one level up 72.9
+                                                                        ps of skew
 ===== ======================================================== ======== ============================================================ ==============================================
 
 The review of release 2.1 also made two conditions of the plan explicit. The

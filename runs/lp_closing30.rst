@@ -1,5 +1,10 @@
-Release 3.0: the release run
-============================
+Release 3.0: the first release run
+==================================
+
+This is the record of release 3.0's first release run, on commit 68399ca.
+Its top had the SRAM gates fed at the leaf's input (below); the release run
+of the SRAM gate taps, which is release 3.0 as it stands, is in
+lp_closing31.rst.
 
 The release run was made on commit 68399ca from a fresh clone with an empty
 build folder, with ``make -k -j4 THREADS=4 signoff`` and then

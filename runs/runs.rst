@@ -82,4 +82,10 @@ txffe_g112_eco 3.0    68399ca  ECO    +13.5    0        +7.8 0        0   66,768
 ffe_half_lp 3.0       68399ca  route  +9.2     0        +9.8 n/a      0   3,693      lp_closing30.rst
 txffe_lp 3.0          68399ca  route  +15.8    0        +5.0 n/a      0   n/a        lp_closing30.rst
 txffe_lp SRAM taps    6bdfb90  route  +15.8    0        +6.5 n/a      n/a n/a        lp_closing30.rst
+ffe_half release 3.0  1b3f31a  route  +6.3     0        +9.3 25 / 3   0   3,621      lp_closing31.rst
+txffe_eco release 3.0 1b3f31a  ECO    +14.0    0        +7.6 0        0   66,681     lp_closing31.rst
+ffe_half_g112 3.0     1b3f31a  route  +6.3     0        +8.3 45 / 23  0   3,623      lp_closing31.rst
+txffe_g112_eco 3.0    1b3f31a  ECO    +13.5    0        +7.8 0        0   66,768     lp_closing31.rst
+ffe_half_lp 3.0       1b3f31a  route  +9.2     0        +9.8 n/a      0   3,693      lp_closing31.rst
+txffe_lp 3.0          1b3f31a  route  +15.8    0        +6.5 n/a      0   n/a        lp_closing31.rst
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================

@@ -24,12 +24,12 @@ and [its placement](doc/ffe_half_placement.png) are beside it, with the
 grade's [routed top](doc/txffe_g112_layout.png) and [partition](doc/ffe_half_g112_layout.png),
 the base of release 2.1 with its spare cells, built from commit 1421ab6, and
 release 3.0's [routed top](doc/txffe_lp_layout.png) and
-[partition](doc/ffe_half_lp_layout.png), whose final DEFs equal those of its
-release run on commit 68399ca.
+[partition](doc/ffe_half_lp_layout.png), drawn from its release run on
+commit 1b3f31a.
 
 ## Release 3.0
 
-Release 3.0 is commit 68399ca, a low-power revision of the 106.25 GBd
+Release 3.0 is commit 1b3f31a, a low-power revision of the 106.25 GBd
 block: release 1.1's function, cycle for cycle, at 0.903 ns, in release
 1.1's outline with its pins and pin order, laid out again at both levels with
 the grade's spare clusters (specification, section Release 3.0). Its
@@ -41,7 +41,9 @@ front of each of the 17 SRAM clock pins on the port's own enable, and 39
 register clock gates at the top over 1,292 registers, each on its group's own
 load conditions and reset. The partition's RTL does not change: the one group
 that holds there (16 registers) would save about 13 uW and its gate took the
-cell area over the 52.5% bound.
+cell area over the 52.5% bound. Each SRAM gate is fed one level above the
+nearest leaf of the register tree, which takes the gate's own delay out of
+the SRAM pin's latency.
 
 The work started from a breakdown of release 1.1's 171.0 mW into the four
 parts that the sign-off command adds: the eight partitions at 8.51 mW (68.1),
@@ -57,16 +59,19 @@ sink drivers, the gates' 0.07 mW and the spares' 0.12 mW included), and the
 partition rose from 8.51 to 8.66 mW with the spare registers' leaves, after
 four trees were tried.
 
-The release run was made from a fresh clone of commit 68399ca with an empty
+The release run was made from a fresh clone of commit 1b3f31a with an empty
 build folder: `make -k -j4 THREADS=4 signoff`, which built releases 1.0 and
 1.1, release 2.1's base and ECO and release 3.0, ran the sign-off command on
 all eight configurations and both pattern workload variants, the own checks
 with their bad inputs on every release's layouts, release 3.0's power
-targets, breakdown and own testbench on its RTL and both netlists, and ended
-with status 0 in 144 minutes, with at most three top runs at a
-time and 33.7 GB of memory in use at the most
-([runs/lp_closing30.rst](runs/lp_closing30.rst)). `make handoff-lp` followed
-it. Every final DEF of releases 1.0, 1.1 and 2.1 equals release 2.1's run.
+targets, breakdown and own testbench on its RTL and both netlists, and
+ended with status 0 in 157 minutes, with at most three top runs at a time and
+35.9 GB of memory in use at the most
+([runs/lp_closing31.rst](runs/lp_closing31.rst)). `make handoff-lp` followed
+it, and its 22 views passed their check, with release 1.1's pin order. The
+final DEFs of both levels of release 3.0 equal those of the whole run on
+commit 45a4c34 whose figures `runs/signoff.csv` records, and its record
+check compared them and passed.
 
 - `ffe_half_lp` is not signed off: SIGNOFF OPEN, on its power goal alone
   (8.66 mW against 8.0), listed in signoff/pending with the four trees tried
@@ -76,11 +81,8 @@ it. Every final DEF of releases 1.0, 1.1 and 2.1 equals release 2.1's run.
   the partition's open goal. Its goals passed (124.2 mW on the locked
   workload, at most 125), as did its frozen check of release 1.1's ports,
   pins, pin order and outline, equivalence with the revision's synthesis,
-  gatesim, coverage and mutants. Its figures were recorded by this first
-  whole run, since the power check counts the partitions only in a whole
-  run, so its record check was not compared; they are kept in the run's
-  record, and runs/signoff.csv holds those of main's top, which changed
-  after the release (below).
+  gatesim, coverage (91.5% of lines, 93.7% of branches), mutants (all
+  caught) and its record check.
 - Releases 1.0, 1.1 and 2.1 kept their verdicts and recorded figures: `ffe_half` and `ffe_half_g112` SIGNOFF PASS, and
   `txffe`, `txffe_eco`, `txffe_g112` and `txffe_g112_eco` SIGNOFF OPEN on the
   port buffer row alone, with their own checks at release 2.1's figures.
@@ -95,24 +97,19 @@ it. Every final DEF of releases 1.0, 1.1 and 2.1 equals release 2.1's run.
 
 Against release 1.1, the routed partition has 24,801 cells and 3,692.7 um2 of
 cell area (24,194 and 3,620.9 um2; the spare clusters are 180 cells and
-24.8 um2 of it), and the top 40,044 cells and 5,403.6 um2 (38,610 and
-5,231.3 um2; 645 spare cells, 56 clock gates, and 1,382 hold buffers against 482
+24.8 um2 of it), and the top 39,669 cells and 5,367.2 um2 (38,610 and
+5,231.3 um2; 645 spare cells, 56 clock gates, and 953 hold buffers against 482
 in release 1.0). The partition's cell area after the scan swap, spares included,
 is 3,256.2 um2, 52.49% of the core box, within the 52.5% that the floorplan
 check holds.
 
-The top's clock tree check with the SRAM clock pins counted, which the plan
-asks for, was added after the release run (`CLOCK_TREE_SRAMS=1` in
-`own-checks-lp`) and run on the release run's layouts: the pins arrive 368 to
-398 ps at SS, against 285 to 325 ps for the registers, so the skew across
-the hierarchy is 112.5 ps at SS, over the 100 ps target (58.9 ps at FF).
-Without the SRAM pins, as in releases 1.x, it is 39.5 ps. A change on main
-after the release (commit 6bdfb90) taps each SRAM gate one level further up the tree:
-a whole sign-off run of it on commit 45a4c34 gave the same verdicts
-(`txffe_lp` OPEN on the port buffer row and levels, 124.2 mW, setup
-+15.8 ps, hold +6.5 ps), and its own checks pass with 72.9 ps of skew at SS
-and 38.9 ps at FF with the SRAM pins counted. It has had no release run, so
-release 3.0 stands as run ([runs/lp_closing30.rst](runs/lp_closing30.rst)).
+The first release run, on commit 68399ca
+([runs/lp_closing30.rst](runs/lp_closing30.rst)), fed each SRAM gate at the
+input of the nearest leaf, and the own clock tree check, which then left the
+SRAM clock pins out, was extended after it: on that layout the pins arrived
+368 to 398 ps at SS against 285 to 325 ps for the registers, a skew of
+112.5 ps, over the 100 ps target. Commit 6bdfb90 feeds the gates one level
+further up, and this release run is of that layout.
 
 ## Release 2.1
 
@@ -237,11 +234,11 @@ own checks on release 1.0's, release 1.1's and the grade's layouts), with
 | grade target | limit | result at 853 ps |
 |---|---|---|
 | setup at SS, 0.853 ns | slack >= 0 | partition +8.2 ps (bus at its pins; +31.0 ps inside), top +14.3 ps, flat +8.1 ps |
-| hold at SS and FF | slack >= 0 | partition +9.8 ps, top +5.0 ps, flat +5.0 ps (FF) | partition +9.2 ps, top +7.8 ps, flat +7.8 ps (FF) |
+| hold at SS and FF | slack >= 0 | partition +9.8 ps, top +6.5 ps, flat +6.5 ps (FF) | partition +9.2 ps, top +7.8 ps, flat +7.8 ps (FF) |
 | longest crossing or reset bound | <= 0.85 ns | 0.85 ns |
 | bus window, high time, lane pair | +/-45 ps, 45 to 55%, 60 ps | -25.6 to +36.9 ps, 50.79 to 51.44%, 50.9 ps |
 | insertion, skew | 595 ps, 100 ps | 307.7 ps, 24.4 ps |
-| SLVT share of all cells | <= 28% | 8.27% partition, 6.38% top, 7.96% total | 10.65% |
+| SLVT share of all cells | <= 28% | 8.27% partition, 6.92% top, 8.05% total | 10.65% |
 | static IR drop, summed | <= 3% per rail | top 0.70% VDD and 0.62% VSS, partition 0.26% each, sum 0.96% and 0.88% | 2.38% VDD, 2.34% VSS |
 | partition cell area after the scan swap | <= release 1.x's 3,231.4 um2 | 3,256.2 um2 (52.49%), of which spares 24.8 um2 | 3,231.4 um2 (release 1.x's netlist) |
 | outline, ports, pins, pin order | release 1.1's | equal (frozen check) |
@@ -341,22 +338,22 @@ run (the base with spare cells), in the same way from the runs of
 `ffe_half_g112` and `txffe_g112` and the own checks on their layouts;
 release 2.0's figures for the grade without spares are in its own section
 above, and the ECO's in release 2.1's. Release 3.0's column comes from its
-release run on commit 68399ca, from the whole runs of `ffe_half_lp` and
+release run on commit 1b3f31a, from the whole runs of `ffe_half_lp` and
 `txffe_lp` and the own checks on their layouts.
 
 | target | limit | release 1.x at 903 ps | grade's base at 853 ps (release 2.1) | release 3.0 at 903 ps | check |
 |---|---|---|---|---|---|
 | setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 | partition +6.3 ps (bus at its pins; +46.0 ps inside), top +14.0 ps, flat across both levels +6.2 ps | partition +6.3 ps (bus at its pins), top +13.5 ps, flat +6.2 ps | partition +9.2 ps, top +15.8 ps, flat +9.2 ps | sign-off slack at each level; own flat timing |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | partition +8.3 ps, top +7.8 ps, flat +7.8 ps (FF) | partition +9.8 ps, top +5.0 ps, flat +5.0 ps (FF) | sign-off slack; own flat timing |
-| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | flat +536.5 ps setup (SS), +7.8 ps hold (FF) | flat +580.4 ps setup (SS), +5.0 ps hold (FF) | own flat timing |
-| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | 312.5 ps SS, 192.0 ps FF | 325.0 ps SS, 198.5 ps FF | own clock tree check, flat |
-| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | 35.5 ps SS, 29.0 ps FF, spare registers among the sinks | registers 39.5 ps SS, 40.2 ps FF; with the SRAM clock pins 112.5 ps SS (over the target) and 58.9 ps FF, checked after the run | own clock tree check, flat |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | partition +8.3 ps, top +7.8 ps, flat +7.8 ps (FF) | partition +9.8 ps, top +6.5 ps, flat +6.5 ps (FF) | sign-off slack; own flat timing |
+| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | flat +536.5 ps setup (SS), +7.8 ps hold (FF) | flat +574.5 ps setup (SS), +6.5 ps hold (FF) | own flat timing |
+| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | 312.5 ps SS, 192.0 ps FF | 324.4 ps SS, 198.4 ps FF | own clock tree check, flat |
+| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | 35.5 ps SS, 29.0 ps FF, spare registers among the sinks | 72.9 ps SS, 38.9 ps FF, with the SRAM clock pins and the spare registers among the sinks (the first release run's layout: 112.5 ps SS, over the target) | own clock tree check, flat |
 | bus against its fwd_clk, at the pins | +/-45 ps | -25.6 to +38.8 ps SS, -11.3 to +25.9 ps FF, all eight buses | -24.6 to +38.8 ps SS, -10.3 to +25.7 ps FF | -24.4 to +35.8 ps SS, -11.9 to +23.8 ps FF | own skew report, flat; the hand-off's report reads within 0.2 ps |
-| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | 50.63 to 51.24% | 50.68 to 51.11% | own skew report, flat |
-| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | 48.3 ps SS, 25.9 ps FF | 50.7 ps SS, 27.1 ps FF | own skew report, flat |
-| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | 12.50% partition, 6.86% top, 11.56% total | 8.27% partition, 6.38% top, 7.96% total | own VT share check |
+| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | 50.63 to 51.24% | 50.70 to 51.12% | own skew report, flat |
+| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | 48.3 ps SS, 25.9 ps FF | 50.9 ps SS, 27.3 ps FF | own skew report, flat |
+| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | 12.50% partition, 6.86% top, 11.56% total | 8.27% partition, 6.92% top, 8.05% total | own VT share check |
 | static IR drop, both levels added, per rail | <= 3% | top 2.00% VDD and 1.97% VSS, partition 0.28% each, sum 2.28% and 2.25% | top 2.11% VDD and 2.08% VSS, partition 0.30% each, sum 2.41% and 2.38% | top 0.70% VDD and 0.62% VSS, partition 0.26% each, sum 0.96% and 0.88% | sign-off ir at each level; own sum. It rests on the SRAM powers that sign-off's power analysis takes from their typical Liberty views on the workload: 3.11 mW per 256x64, 3.78 mW per 128x64 and 3.11 mW for the 64x28 in release 1.x, each above the budgets, so the figure is an estimate on the high side |
-| cells | about 234,000 | 232,162 (24,194 a partition, 38,610 top) | 233,673 (24,303 a partition, of which 180 spares; 39,249 top, of which 645 spares) | 238,452 (24,801 a partition, of which 180 spares; 40,044 top, of which 645 spares) | own VT share count of the routed netlists |
+| cells | about 234,000 | 232,162 (24,194 a partition, 38,610 top) | 233,673 (24,303 a partition, of which 180 spares; 39,249 top, of which 645 spares) | 238,077 (24,801 a partition, of which 180 spares; 39,669 top, of which 645 spares) | own VT share count of the routed netlists |
 | partition cell area after the scan swap | grade: at most 52.5% of the core box (3,257 um2), spares included | 3,231.4 um2 (52.1%) | 3,256.2 um2 (52.49%), of which spares 24.8 um2; the base's bound is 52.5% of the core | 3,256.2 um2 (52.49%), of which spares 24.8 um2 | own floorplan check |
 | outline | 130,200 um2 top, 6,600 um2 partition | 130,113.6 um2 and 6,595.4 um2 | the same, ports, pins and pin order equal release 1.1's | the same; ports, pins and pin order equal release 1.1's | sign-off goals and the grade's frozen check |
 | pattern start to first sample | <= 11 cycles (grade: 8) | 8 | 8 | 8 | testbench workload, FIGURE |
@@ -402,23 +399,21 @@ Open, in both grades unless named:
   and logic load every cycle of its workload, power recovery finds no slack
   at 903 ps, and there is no cell area left for more gates. It is listed in
   signoff/pending, and the top's levels item follows it.
-- Release 3.0's top, as released, has a skew of 112.5 ps at SS with the SRAM
-  clock pins counted, over the 100 ps target (the own check was extended
-  after the release run). Main feeds the SRAM gates one level further up
-  (72.9 ps, whole sign-off run and own checks on commit 45a4c34, whose
-  figures runs/signoff.csv now records), but has had no release run.
 - Release 3.0's downsizing and threshold voltage measure saves nothing: the
   flow's power recovery after the tree changes no cell at either level,
   since the paths keep less slack than the repair holds back for the wires.
-  The top has 1,382 hold buffers against release 1.0's 482, and none was
+  The top has 953 hold buffers against release 1.0's 482 (1,382 in the
+  first release run's layout, whose SRAM pins came later), and none was
   removed.
-- Release 3.0's own testbench checks that the register gates close only as a
-  count (top gates closed in idle windows, at least one beyond the SRAM
-  gates), and opening on the first access only through function; the gates
-  of stopped lanes' generators and configuration stay open in idle windows,
-  as their load conditions require. Its runs pace `reg_clk` and `cap_clk`
-  faster than their own periods, and its netlist runs start from unknown
-  values rather than sign-off's random starts.
+- Release 3.0's own testbench judges each gate through the quiet windows in
+  which its memory or group is idle (exact counts of closed and open gates
+  at each level, and each closed gate seen to open after them) and through
+  function on the first access; it does not time the first access against
+  the gate's opening edge. The gates of stopped lanes' generators and
+  configuration stay open in idle windows, as their load conditions
+  require. Eight of its nine runs pace `reg_clk` and `cap_clk` faster than
+  their own periods (the gate test runs at both), and its netlist runs
+  start from unknown values rather than sign-off's random starts.
 - Release 3.0's corridor holds its table entry registers between writes
   where release 1.1 loaded them every cycle; no port differs, but a
   register-by-register comparison with release 1.1's netlist would flag those
@@ -494,7 +489,10 @@ Open, in both grades unless named:
 ## Continuous integration
 
 CI (`.ci/run`) installs what it uses and runs `make -j4 ci`, the checks that
-need no routed layout, each configuration's in a job of its own. A dry run
+need no routed layout, each configuration's in a job of its own. CI's own run of commit c0dbe14
+took 15.8 minutes. A dry run of commit 1b3f31a beside a release run passed
+in 57.3 minutes with the machine's memory full, and slowed that run until it
+was stopped (runs/lp_closing31.rst). A dry run
 of `.ci/run` from a clean clone of commit 8c26fe4 with an empty HOME passed
 in 14.4 minutes on an otherwise quiet machine, within the aim of 20; one of
 commit ae333fb took 19.4 minutes beside two sign-off runs. Release 2.1's dry

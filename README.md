@@ -490,7 +490,9 @@ Open, in both grades unless named:
 
 CI (`.ci/run`) installs what it uses and runs `make -j4 ci`, the checks that
 need no routed layout, each configuration's in a job of its own. CI's own run of commit c0dbe14
-took 15.8 minutes. A dry run of commit 1b3f31a beside a release run passed
+took 15.8 minutes. A dry run of `.ci/run` from a clean clone of commit
+1b3f31a (release 3.0) with an empty HOME passed in 16.8 minutes on an
+otherwise quiet machine; an earlier one of it beside a release run passed
 in 57.3 minutes with the machine's memory full, and slowed that run until it
 was stopped (runs/lp_closing31.rst). A dry run
 of `.ci/run` from a clean clone of commit 8c26fe4 with an empty HOME passed

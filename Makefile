@@ -28,12 +28,15 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # another one (SYNTH_PERIOD_PS_name)
 period_ps = $(or $(shell sed -n 's/^export CORE_PERIOD_PS = //p' flow/$(1)/config.mk),$(error no CORE_PERIOD_PS in flow/$(1)/config.mk))
 synth_period_ps = $(or $(SYNTH_PERIOD_PS_$(1)),$(call period_ps,$(1)))
+# the register port's reg_clk to core_clk bound in ps, set only where the front end is mended
+reg_port_bound_ps = $(shell sed -n 's/^export REG_PORT_BOUND_PS = //p' flow/$(1)/config.mk)
+reg_port_env = $(if $(call reg_port_bound_ps,$(1)),REG_PORT_BOUND_PS=$(call reg_port_bound_ps,$(1)))
 
 # synthesis
 build/%/synth.v: $$(call design_json,$$*) $$(call level_sdc,$$*) tools/synth.tcl $$(call rtl_files,$$*)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)/stages
-	DESIGN=$(call level,$*) SYNTH_DIR=$(@D) SDC_FILE=$(call level_sdc,$*) CORE_PERIOD_PS=$(call synth_period_ps,$*) \
+	DESIGN=$(call level,$*) SYNTH_DIR=$(@D) SDC_FILE=$(call level_sdc,$*) CORE_PERIOD_PS=$(call synth_period_ps,$*) $(call reg_port_env,$*) \
 	RTL_FILES="$(call rtl_files,$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS_$*)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) \
@@ -101,13 +104,14 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(word 1,$(subst :, ,
 
 include flow/handoff.mk
 include eco/eco.mk
+include eco/reg_port/reg_port.mk
 include eco/err_insert/err_insert.mk
 include eco/lp/lp.mk
 include eco/lp/bench.mk
 include flow/grade.mk
 
 build/%/placed_timing.rpt: build/%/placed.def
-	ODB=$(call results_dir,$*)/3_3_place_gp.odb SDC=$(call level_sdc,$*) CORE_PERIOD_PS=$(call period_ps,$*) LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
+	ODB=$(call results_dir,$*)/3_3_place_gp.odb SDC=$(call level_sdc,$*) CORE_PERIOD_PS=$(call period_ps,$*) $(call reg_port_env,$*) LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
 	REPORT=$@.tmp $(ROUTER) flow/common/report_timing.tcl
 	mv $@.tmp $@
 

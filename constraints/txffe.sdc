@@ -20,6 +20,17 @@ if {[info exists ::CORE_PERIOD_PS]} {
 # The crossing and reset bounds are one func period of core_clk, rounded down to 10 ps
 # (900 ps at 903, 850 ps at 853), in both modes.
 set crossing_bound [expr {10 * int($func_period / 10)}]
+# The register port's bound from reg_clk to core_clk, in ps, one variable for each configuration
+# whose front end is mended (450 for release 3.0, 420 for the grade's error insertion top): half
+# a func period rounded down to 10 ps. Releases 1.0, 1.1 and 2.0 keep release 1.1's front end and
+# its bound of one period, and leave the variable unset.
+if {[info exists ::REG_PORT_BOUND_PS]} {
+    set reg_port_bound $::REG_PORT_BOUND_PS
+} elseif {[info exists ::env(REG_PORT_BOUND_PS)]} {
+    set reg_port_bound $::env(REG_PORT_BOUND_PS)
+} else {
+    set reg_port_bound $crossing_bound
+}
 
 # core_clk
 set core_period [expr {$shift ? 10000 : $func_period}]
@@ -136,10 +147,17 @@ foreach port {core_rst_n cap_rst_n reg_rst_n} {
 }
 
 # register port crossing
-# The request and acknowledge levels pass two-flop synchronizers, and address, data and
-# read data are held from before the level changes until after it is seen. The bound keeps
-# the held bits settled within one core cycle, well before the third core edge uses them.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The request and acknowledge levels pass two-flop synchronizers. The held direction, address
+# and data are loaded on R0, the reg_clk edge that raises the request level, and the core
+# copies them on every core_clk edge while its synchronized request is low, last on C2, which
+# comes at least one func period after the request level reaches the synchronizer. With the
+# mended front end the bound is half a period, so that the held bits settle before C2 with the
+# other half left for the reg_clk skew between the held and request registers, the core_clk
+# skew between the synchronizer and the copying registers, and setup. The read data is loaded
+# on C3 with the acknowledge level and copied on reg_clk, last on the edge that raises reg_ack,
+# at least one reg_clk period after the level reaches its synchronizer: one func period bounds
+# it.
+set_max_delay $reg_port_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -6,6 +6,8 @@ TOP_LEVEL ?= txffe
 HALF_LEVEL ?= ffe_half
 # core_clk's period in ps: the partition configuration's
 CHECK_PERIOD_PS = $(call period_ps,$(HALF_LEVEL))
+# the register port's bound, set where the top's front end is mended
+CHECK_REG_PORT_ENV = $(call reg_port_env,$(TOP_LEVEL))
 BENCH_FILES ?= tb/files.f
 
 level_netlist = $(SIGNOFF_DIR)/$(1)/layout/final.v
@@ -31,7 +33,7 @@ checks: $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS_DIR)/flat/$
 
 # flat timing, with the clock tree and the forwarded buses in the func sessions
 flat_session = MODE=$(word 1,$(subst _, ,$(2))) CORNER=$(word 2,$(subst _, ,$(2))) OUT_DIR=$(3) SDC=constraints/txffe.sdc \
-	CORE_PERIOD_PS=$(CHECK_PERIOD_PS) TOP_NETLIST=$(call level_netlist,$(TOP_LEVEL)) HALF_NETLIST=$(call level_netlist,$(HALF_LEVEL)) \
+	CORE_PERIOD_PS=$(CHECK_PERIOD_PS) $(CHECK_REG_PORT_ENV) TOP_NETLIST=$(call level_netlist,$(TOP_LEVEL)) HALF_NETLIST=$(call level_netlist,$(HALF_LEVEL)) \
 	TOP_SPEF=$(call level_spef,$(TOP_LEVEL),$(word 2,$(subst _, ,$(2)))) HALF_SPEF=$(1) \
 	LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,$(word 2,$(subst _, ,$(2)))) $(CHECK_MACRO_LIBS)" \
 	$(ROUTER) scripts/flat_timing.tcl

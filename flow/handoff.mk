@@ -1,5 +1,5 @@
 # the top's layout: release 1.0's, the ECO's with HANDOFF_TOP=txffe_eco, or the 112.5 GBd grade's
-# with HANDOFF_TOP=txffe_g112 (the base) or txffe_g112_eco (release 2.1's ECO), which take the
+# with HANDOFF_TOP=txffe_g112 (the base) or txffe_g112_eco (release 2.1's error insertion top), which take the
 # grade's partition, or release 3.0's with HANDOFF_TOP=txffe_lp and its own partition
 HANDOFF_TOP ?= txffe
 GRADE_TOPS := txffe_g112 txffe_g112_eco
@@ -58,14 +58,14 @@ $(HANDOFF_WORK)/view.sdc: constraints/txffe.sdc
 	grep -v set_driving_cell $< > $@
 
 $(HANDOFF_DIR)/txffe_%.lib: $(top_build)/final.def $(HANDOFF_DIR)/txffe_%.spef $(HANDOFF_WORK)/view.sdc $$(call partition_view,$$*) flow/common/timing_view.tcl
-	VIEW_MODE=flow CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) ODB=$(top_results)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_$*.spef SDC=$(HANDOFF_WORK)/view.sdc \
+	VIEW_MODE=flow CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) $(call reg_port_env,$(HANDOFF_TOP)) ODB=$(top_results)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_$*.spef SDC=$(HANDOFF_WORK)/view.sdc \
 	LIBS="$(call top_libs,$*)" LIBRARY=$@ VIEW=txffe_$* \
 	$(ROUTER) flow/common/timing_view.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/view_$*.log; exit 1)
 
 # constraints of each mode with every value resolved
 $(HANDOFF_DIR)/txffe_%.sdc: $(top_build)/final.def $(HANDOFF_DIR)/txffe_SS.spef constraints/txffe.sdc flow/handoff/write_sdc.tcl \
 		$(call partition_view,SS) $(call partition_view,FF)
-	MODE=$* CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) ODB=$(top_results)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_SS.spef SDC=constraints/txffe.sdc OUT=$@ \
+	MODE=$* CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) $(call reg_port_env,$(HANDOFF_TOP)) ODB=$(top_results)/6_final.odb SPEF=$(HANDOFF_DIR)/txffe_SS.spef SDC=constraints/txffe.sdc OUT=$@ \
 	CORNERS="SS FF" LIBS_SS="$(call top_libs,SS)" LIBS_FF="$(call top_libs,FF)" \
 	$(ROUTER) flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
 
@@ -78,7 +78,7 @@ $(HANDOFF_DIR)/txffe_pins.csv: $(top_build)/final.def flow/handoff/pin_order.tcl
 $(HANDOFF_WORK)/flat/skew_%.txt: $(foreach design,$(HANDOFF_DESIGNS),$(HANDOFF_DIR)/$(design).v $(HANDOFF_DIR)/$(design)_%.spef) \
 		constraints/txffe.sdc scripts/flat_timing.tcl scripts/clock_tree.tcl scripts/skew_report.tcl
 	mkdir -p $(@D)
-	MODE=func CORNER=$* OUT_DIR=$(@D) SDC=constraints/txffe.sdc CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) \
+	MODE=func CORNER=$* OUT_DIR=$(@D) SDC=constraints/txffe.sdc CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) $(call reg_port_env,$(HANDOFF_TOP)) \
 	TOP_NETLIST=$(HANDOFF_DIR)/txffe.v HALF_NETLIST=$(HANDOFF_DIR)/ffe_half.v \
 	TOP_SPEF=$(HANDOFF_DIR)/txffe_$*.spef HALF_SPEF=$(HANDOFF_DIR)/ffe_half_$*.spef \
 	LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,$*) $(CHECK_MACRO_LIBS)" \

@@ -8,52 +8,21 @@ synth = "build/txffe_g112_eco/synth.v"
 def = "build/txffe_g112_eco/final.def"
 gds = "build/txffe_g112_eco/final.gds"
 
-# the base's routed top: a metal-only change, on M1 to M4 and the vias between them
+# the grade base's routed top, whose ports, pins, pin order and outline the top keeps
 [frozen]
 start = "build/txffe_g112/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
-# The change puts spare cells that the base already holds into service, so no cell is added,
-# removed, resized or moved.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The mapping takes 40 spare cells: 13 for the decode and the unmapped exclusion, for each lane
-# a pulse register, a NOR2, a NAND2 and two XOR2 (20), and 7 repeaters on the pulses across the
-# arm. Each drives a new net (40). The 14 clusters that they come from lose pins from their tie
-# nets (14). Twenty existing nets gain or lose pins: the four address and access terms that the
-# decode takes from the netlist, the two register outputs that it takes besides them
-# (acc_addr[2] and acc_we), ERROR bit 5's output and its former D net, the four write data bits,
-# and the eight D nets of the inverted symbol's word registers, which now feed the XOR2s. That
-# is 74 nets, within the bound of 80.
-[[goal]]
-figure = "nets_rerouted"
-max = 80
-
-# core_clk's func period in ps, which the constraints take
+# core_clk's func period and the register port's bound in ps, which the constraints take
 [[mode]]
 name = "func"
 sdc = ["constraints/txffe.sdc"]
-vars = { CORE_PERIOD_PS = "853" }
+vars = { CORE_PERIOD_PS = "853", REG_PORT_BOUND_PS = "420" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/txffe.sdc"]
-vars = { CORE_PERIOD_PS = "853" }
+vars = { CORE_PERIOD_PS = "853", REG_PORT_BOUND_PS = "420" }
 
 [timing]
 depth_derates = "The partitions' views already carry the 5% derates in their arcs, since they are written from a derated session. A second 5% on an arc of about 340 ps would use 34 ps of the 45 ps window, so the u_half instances get no further derate at the top."
@@ -97,8 +66,8 @@ reason = "capture arm and done levels and the register port's request and acknow
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_cap.srst_n_late", "u_rst_reg.u_sync.stage2"]
-reason = "the capture side's and the register front end's reset state, passed to the core as levels through two-register synchronizers"
+from = ["u_rst_cap.srst_n_late", "u_rst_reg.u_sync.stage2", "u_rst_core.srst_n_late"]
+reason = "the capture side's and the register front end's reset state, passed to the core, and the core's reset state, passed to the register front end, as levels through two-register synchronizers"
 
 [[crossing]]
 scheme = "qualified"

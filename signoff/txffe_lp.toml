@@ -22,16 +22,16 @@ keep = ["ports", "pins", "pin_order", "outline"]
 figure = "power_mw"
 max = 125.0
 
-# core_clk's func period in ps, which the constraints take
+# core_clk's func period and the register port's bound in ps, which the constraints take
 [[mode]]
 name = "func"
 sdc = ["constraints/txffe.sdc"]
-vars = { CORE_PERIOD_PS = "903" }
+vars = { CORE_PERIOD_PS = "903", REG_PORT_BOUND_PS = "450" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/txffe.sdc"]
-vars = { CORE_PERIOD_PS = "903" }
+vars = { CORE_PERIOD_PS = "903", REG_PORT_BOUND_PS = "450" }
 
 [timing]
 depth_derates = "The partitions' views already carry the 5% derates in their arcs, since they are written from a derated session. A second 5% on an arc of about 340 ps would use 34 ps of the 45 ps window, so the u_half instances get no further derate at the top."
@@ -86,8 +86,8 @@ reason = "capture arm and done levels and the register port's request and acknow
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_cap.srst_n_late", "u_rst_reg.u_sync.stage2"]
-reason = "the capture side's and the register front end's reset state, passed to the core as levels through two-register synchronizers"
+from = ["u_rst_cap.srst_n_late", "u_rst_reg.u_sync.stage2", "u_rst_core.srst_n_late"]
+reason = "the capture side's and the register front end's reset state, passed to the core, and the core's reset state, passed to the register front end, as levels through two-register synchronizers"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,8 +1,8 @@
-# release 2.1: per-lane error insertion, a metal-only ECO on the grade base's routed top
+# release 2.1: per-lane error insertion on the grade's top, laid out again with the mended register front end
 
 # second patched copy, made from release 1.1's with the model; only txffe_g112_eco reads it
 ERR_SRC := build/eco_err/src
-ERR_PATCHES := $(sort $(wildcard eco/err_insert/*.patch))
+ERR_PATCHES := $(sort $(wildcard eco/err_insert/*.patch)) $(REG_PORT_PATCHES)
 ERR_DESIGN := $(ERR_SRC)/designs/txffe_g112_eco.json
 
 $(ERR_DESIGN): designs/txffe_g112_eco.json $(ECO_DESIGN) $(ERR_PATCHES) eco/relocate.py $(wildcard model/*.py)
@@ -17,82 +17,30 @@ $(ERR_DESIGN): designs/txffe_g112_eco.json $(ECO_DESIGN) $(ERR_PATCHES) eco/relo
 .PHONY: err-sources
 err-sources: $(ERR_DESIGN)
 
-# the patched RTL, synthesized as the grade's top was, for equivalence
-build/txffe_g112_eco/synth.v: $(ERR_DESIGN) constraints/txffe.sdc tools/synth.tcl
-	rm -rf $(@D)/stages
-	mkdir -p $(@D)/stages
-	DESIGN=txffe SYNTH_DIR=$(@D) SDC_FILE=constraints/txffe.sdc CORE_PERIOD_PS=$(call period_ps,txffe_g112) \
-	RTL_FILES="$(call err_files)" BLACKBOXES="$(BLACKBOXES_txffe)" \
-	SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS_txffe)" \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) \
-	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -E "^(cells|registers|area|worst slack)" $(@D)/synth_results.txt
-err_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ERR_DESIGN))
+# the top laid out again from the patched RTL, with the grade top's settings and spare clusters
+LEVEL_txffe_g112_eco := txffe
+DESIGN_JSON_txffe_g112_eco := $(ERR_DESIGN)
+BLACKBOXES_txffe_g112_eco := ffe_half
+EQUIV_CLOCKS_txffe_g112_eco := core_clk cap_clk reg_clk
+MACRO_LIBS_txffe_g112_eco := $(MACRO_LIBS_txffe)
+MACRO_LEFS_txffe_g112_eco := $(MACRO_LEFS_txffe_g112)
+PICTURE_WIDTH_txffe_g112_eco := 900
+ERR_RESULTS = $(call results_dir,txffe_g112_eco)
 
-# the change on the base's routed top: spare cells found and connected by query, the changed
-# nets routed on M2 to M4 with every other wire held, and their wiring spliced back
-ERR_WORK := build/txffe_g112_eco/work
-ERR_RESULTS := build/txffe_g112_eco/orfs/results/asap7/txffe_g112_eco/base
-ERR_SYMBOL := 1
-ERR_TOP_LAYER := M4
-ERR_LEFS = $(CELL_LEFS) $(MACRO_LEFS_txffe_g112)
-ERR_LIBS = SLOW_LIBS="$(call corner_libs,SS) $(GRADE_VIEWS_DIR)/ffe_half_slow.lib $(MACRO_LIBS_txffe)" \
-	FAST_LIBS="$(call corner_libs,FF) $(GRADE_VIEWS_DIR)/ffe_half_fast.lib $(MACRO_LIBS_txffe)"
-GRADE_VIEWS_DIR := build/ffe_half_g112/views
+build/txffe_g112_eco/placed.def: $(GRADE_PARTITION_FILES) flow/common/spares.tcl flow/txffe_g112/config.mk \
+	flow/txffe_g112/post_global_place.tcl
+build/txffe_g112_eco/final.def: flow/txffe_g112/post_cts.tcl
+build/txffe_g112_eco/placed_timing.rpt: MACRO_LIBS_txffe_g112_eco += build/ffe_half_g112/views/ffe_half_slow.lib
 
-$(ERR_WORK)/patched.def: build/txffe_g112/final.def eco/err_insert/eco.tcl eco/err_insert/find_nets.tcl $(GRADE_PARTITION_FILES)
-	mkdir -p $(@D)
-	START_ODB=$(call results_dir,txffe_g112)/6_final.odb SPEF=$(call results_dir,txffe_g112)/6_final.spef \
-	SDC=constraints/txffe.sdc CORE_PERIOD_PS=$(call period_ps,txffe_g112) $(ERR_LIBS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	ERR_SYMBOL=$(ERR_SYMBOL) ECO_TOP_LEVEL=$(subst M,,$(ERR_TOP_LAYER)) REPEATER_SPACING=70 \
-	CHANGED_NETS=$(@D)/changed_nets.txt PATCHED_DEF=$@.tmp \
-	$(ROUTER) eco/err_insert/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; exit 1)
-	grep -E "^(paths|  |term|latest|write|access|decode|lane|spare cells used|nets rerouted)" $(@D)/eco.log
-	mv $@.tmp $@
-
-$(ERR_WORK)/routed.def: $(ERR_WORK)/patched.def eco/err_insert/route_held.tcl
-	LEFS="$(ERR_LEFS)" PATCHED_DEF=$< CHANGED_NETS=$(@D)/changed_nets.txt MIN_ROUTING_LAYER=M2 \
-	ECO_TOP_LAYER=$(ERR_TOP_LAYER) REPORT_DIR=$(@D) ROUTED_DEF=$@.tmp \
-	$(ROUTER) eco/err_insert/route_held.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
-	grep -E "^nets held|DRT-0199|GRT-0018" $(@D)/route.log | tail -3
-	mv $@.tmp $@
-
-$(ERR_RESULTS)/6_1_fill.odb: $(ERR_WORK)/routed.def eco/err_insert/splice.py eco/err_insert/read_layout.tcl
-	python3 eco/err_insert/splice.py --patched $(ERR_WORK)/patched.def --routed $< --nets $(ERR_WORK)/changed_nets.txt \
-		--out $(ERR_WORK)/spliced.def
-	rm -rf build/txffe_g112_eco/orfs
-	mkdir -p $(@D)
-	cp $(call results_dir,txffe_g112)/6_1_fill.sdc $(@D)/6_1_fill.sdc
-	LEFS="$(ERR_LEFS)" DEF=$(ERR_WORK)/spliced.def ODB=$@.tmp $(ROUTER) eco/err_insert/read_layout.tcl \
-		> $(ERR_WORK)/read_layout.log 2>&1 || (tail -20 $(ERR_WORK)/read_layout.log; exit 1)
-	mv $@.tmp $@
-
-# final report, netlist, parasitics and GDS of the ECO's database, in the stock flow, and the
-# new paths on the routed layout
-ORFS_ERR = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/txffe_g112_eco/config.mk WORK_HOME=$(CURDIR)/build/txffe_g112_eco/orfs \
-	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
-
-build/txffe_g112_eco/final.def: $(ERR_RESULTS)/6_1_fill.odb
-	$(ORFS_ERR) do-6_report
-	$(ORFS_ERR) do-gds
-	cp $(ERR_RESULTS)/6_final.gds build/txffe_g112_eco/final.gds
-	ODB=$(ERR_RESULTS)/6_final.odb SPEF=$(ERR_RESULTS)/6_final.spef SDC=constraints/txffe.sdc \
-	CORE_PERIOD_PS=$(call period_ps,txffe_g112) $(ERR_LIBS) WORD_BITS="$(ERR_WORD_BITS)" \
-	$(ROUTER) eco/err_insert/paths.tcl > $(ERR_WORK)/paths.log 2>&1 || (tail -20 $(ERR_WORK)/paths.log; exit 1)
-	sed -n '/^endpoint/,/^endpoints:/p' $(ERR_WORK)/paths.log | tee $(ERR_WORK)/paths.txt
-	cp $(ERR_RESULTS)/6_final.def $@
-ERR_WORD_BITS = $(shell echo $$((2 * $(ERR_SYMBOL)))) $(shell echo $$((2 * $(ERR_SYMBOL) + 1)))
-
-build/txffe_g112_eco/final.gds: build/txffe_g112_eco/final.def
+build/txffe_g112_eco/power_sources.toml: build/txffe_g112_eco/placed.def
 	test -f $@
 
-.PHONY: err-eco
-err-eco: build/txffe_g112_eco/final.gds build/txffe_g112_eco/synth.v
+.PHONY: err-layout
+err-layout: build/txffe_g112_eco/final.gds build/txffe_g112_eco/synth.v build/txffe_g112_eco/txffe.lef
 
-# sign-off of the ECO, after the grade partition's, and the project's own checks on its layout
+# sign-off of the top, after the grade partition's, and the project's own checks on its layout
 .PHONY: signoff-txffe_g112_eco own-checks-g112-eco
-signoff-txffe_g112_eco: signoff-ffe_half_g112 err-eco signoff/txffe_g112_power.toml $(ERR_DESIGN)
+signoff-txffe_g112_eco: signoff-ffe_half_g112 err-layout signoff/txffe_g112_power.toml $(ERR_DESIGN)
 	signoff run signoff/txffe_g112_eco.toml -j 4
 
 own-checks-g112-eco: signoff-txffe_g112_eco
@@ -101,13 +49,9 @@ own-checks-g112-eco: signoff-txffe_g112_eco
 
 SIGNOFF_TOP += signoff-txffe_g112_eco own-checks-g112-eco
 
-# the ECO top's abstract, for the hand-off
+# the top's abstract, for the hand-off
 build/txffe_g112_eco/txffe.lef: build/txffe_g112_eco/final.def flow/txffe/abstract.tcl
 	ODB=$(ERR_RESULTS)/6_final.odb LEF=$@ $(ROUTER) flow/txffe/abstract.tcl > $(@D)/abstract.log 2>&1 \
 		|| (tail -20 $(@D)/abstract.log; exit 1)
 
-# the table of spare clusters for the integration notes
-doc/spare_clusters.rst: build/ffe_half_g112/final.def build/txffe_g112/final.def build/txffe_g112_eco/final.def scripts/spare_table.py
-	python3 scripts/spare_table.py --level ffe_half_g112=build/ffe_half_g112/final.def \
-		--level txffe_g112=build/txffe_g112/final.def --eco txffe_g112=build/txffe_g112_eco/final.def --out $@
 include eco/err_insert/bench.mk

@@ -2,20 +2,27 @@
 
 # the revision's copy of the sources, made from release 1.1's; only the revision's levels read it
 LP_SRC := build/lp/src
-LP_PATCHES := $(sort $(wildcard eco/lp/*.patch))
+LP_PATCHES := $(sort $(wildcard eco/lp/*.patch)) $(REG_PORT_PATCHES)
 LP_DESIGNS := $(LP_SRC)/designs/ffe_half_lp.json $(LP_SRC)/designs/txffe_lp.json
 
-$(LP_SRC)/stamp: $(ECO_DESIGN) $(LP_PATCHES)
-	rm -rf $(LP_SRC)
+# A file whose content does not change keeps its date, so that a change of one patch rebuilds only
+# the levels whose sources it touches.
+$(LP_SRC)/stamp: $(ECO_DESIGN) $(LP_PATCHES) eco/update_tree.py
+	rm -rf $(LP_SRC).fresh
+	mkdir -p $(LP_SRC).fresh
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb sim $(LP_SRC).fresh
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC).fresh < $$patch || exit 1; done
+	sed -i -E 's#^$(ECO_SRC)/#$(LP_SRC)/#' $(LP_SRC).fresh/tb/files.f
 	mkdir -p $(LP_SRC)/designs
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb sim $(LP_SRC)
-	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
-	sed -i -E 's#^$(ECO_SRC)/#$(LP_SRC)/#' $(LP_SRC)/tb/files.f
+	python3 eco/update_tree.py $(LP_SRC).fresh/rtl $(LP_SRC)/rtl
+	python3 eco/update_tree.py $(LP_SRC).fresh/tb $(LP_SRC)/tb
+	python3 eco/update_tree.py $(LP_SRC).fresh/sim $(LP_SRC)/sim
+	rm -rf $(LP_SRC).fresh
 	touch $@
 
 $(LP_SRC)/designs/%_lp.json: designs/%_lp.json $(LP_SRC)/stamp eco/relocate.py
 	python3 eco/relocate.py $< $@.tmp $(LP_SRC)/ rtl/ tb/ sim/
-	mv $@.tmp $@
+	if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
 .PHONY: lp-sources
 lp-sources: $(LP_DESIGNS)

@@ -6,6 +6,8 @@ export PARTITION_GDS = $(abspath $(LP_TOP_DIR)/../..)/build/ffe_half_lp/final.gd
 include $(LP_TOP_DIR)/../txffe/config.mk
 export DESIGN_NICKNAME = txffe_lp
 export CORE_PERIOD_PS = 903
+# the register port's reg_clk to core_clk bound of the mended front end, half the period
+export REG_PORT_BOUND_PS = 450
 
 export VERILOG_FILES = $(PROJECT_DIR)/build/txffe_lp/synth.v
 export POWER_SOURCES_FILE = $(PROJECT_DIR)/build/txffe_lp/power_sources.toml

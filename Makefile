@@ -108,6 +108,7 @@ include eco/reg_port/reg_port.mk
 include eco/err_insert/err_insert.mk
 include eco/lp/lp.mk
 include eco/lp/bench.mk
+include eco/reg_port/bench.mk
 include flow/grade.mk
 
 build/%/placed_timing.rpt: build/%/placed.def

@@ -46,6 +46,13 @@ gds = "build/ffe_half_g112/final.gds"
 lib = { slow = "build/ffe_half_g112/views/ffe_half_slow.lib", typical = "build/ffe_half_g112/views/ffe_half_typical.lib", fast = "build/ffe_half_g112/views/ffe_half_fast.lib" }
 report = "build/signoff/ffe_half_g112/report.json"
 
+# the register port's own testbench: core and front end resets around an acknowledged transfer
+[[extra_bench]]
+top = "reg_port_tb"
+files = ["tests/reg_port/reg_port_tb.sv"]
+plusargs = ["+test=core +core_ns=0.853 +errinsert", "+test=front +core_ns=0.853 +errinsert", "+test=keep +core_ns=0.853 +errinsert",
+            "+test=core +reg_ns=2.5 +core_ns=0.853 +errinsert", "+test=front +reg_ns=2.5 +core_ns=0.853 +errinsert", "+test=keep +reg_ns=2.5 +core_ns=0.853 +errinsert"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -66,6 +66,13 @@ plusargs = ["+test=gates +reg_ns=0.5 +cap_ns=1.5", "+test=restart +reg_ns=0.5 +c
             "+test=abort +reg_ns=0.5 +cap_ns=1.5", "+test=stateresets +reset=core +reg_ns=0.5 +cap_ns=1.5",
             "+test=stateresets +reset=capture +reg_ns=0.5 +cap_ns=1.5", "+test=stateresets +reset=front +reg_ns=0.5 +cap_ns=1.5"]
 
+# the register port's own testbench: core and front end resets around an acknowledged transfer
+[[extra_bench]]
+top = "reg_port_tb"
+files = ["tests/reg_port/reg_port_tb.sv"]
+plusargs = ["+test=core +core_ns=0.903", "+test=front +core_ns=0.903", "+test=keep +core_ns=0.903",
+            "+test=core +reg_ns=2.5 +core_ns=0.903", "+test=front +reg_ns=2.5 +core_ns=0.903", "+test=keep +reg_ns=2.5 +core_ns=0.903"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -25,8 +25,8 @@
    end
  
 +  // set while reg_ack is high and cleared on the first edge that samples reg_req low. It is kept
-+  // through a reset of the front end alone, so that a host that still holds reg_req after its
-+  // acknowledge is not answered again; the core's reset clears it, as at power-up.
++  // through a reset of either side alone, so that a host that still holds reg_req after its
++  // acknowledge is not answered again; both resets together clear it, as at power-up.
 +  sync_2ff u_core_sync (
 +    .clk (reg_clk),
 +    .d   (core_srst_n),
@@ -34,7 +34,7 @@
 +  );
 +
 +  always_ff @(posedge reg_clk) begin
-+    acked <= reg_req & core_ready & (acked | reg_ack);
++    acked <= reg_req & (core_ready | reg_rst_n_sync) & (acked | reg_ack);
 +  end
 +
    always_ff @(posedge reg_clk) begin

@@ -299,12 +299,25 @@ Each exception has this reason:
      - both
      - Each reset enters a synchronizer with asynchronous assertion, so only
        the arrival at its first stage is bounded.
-   * - the same between ``reg_clk`` and ``core_clk``, both ways
+   * - from ``reg_clk`` to ``core_clk``: ``set_max_delay 450
+       -ignore_clock_latency`` (420 in the grade, half a ``core_clk`` period
+       rounded down to 10 ps) in releases 2.2 and 3.1, one period in the
+       others, and no hold check
      - both
-     - Request and acknowledge are levels through two-register synchronizers,
-       and address, data and read data are held from before the level changes
-       until after it is seen. The bound keeps the held bits settled within one
-       core cycle, well before the third core edge uses them.
+     - The request is a level through a two-register synchronizer. Direction,
+       address and data are loaded on R0 with the level, and the core copies
+       them on every ``core_clk`` edge while its synchronized request is low,
+       last on C2, at least one period after the level reaches the
+       synchronizer. Half a period leaves the other half for the skew of
+       ``reg_clk`` between the held and request registers, the skew of
+       ``core_clk`` between the synchronizer and the copying registers, and
+       setup.
+   * - from ``core_clk`` to ``reg_clk``: one period, and no hold check
+     - both
+     - The acknowledge is a level through a two-register synchronizer. The
+       read data is loaded on C3 with it and copied on ``reg_clk``, last on
+       the edge that raises ``reg_ack``, at least one ``reg_clk`` period after
+       the level reaches the synchronizer.
    * - the same between ``cap_clk`` and ``core_clk``, both ways
      - both
      - ``arm``, ``done`` and the capture side's reset state are levels through

@@ -81,7 +81,9 @@ The port is a four-phase request and acknowledge on ``reg_clk``:
 
 The front end samples ``reg_req`` on every ``reg_clk`` edge and raises its
 request level to the core on the edge that first samples it high (R0),
-except just after a reset of the front end, as described below. The core's
+except just after a reset of the front end, as described below. A request
+first sampled high on the edge after the one on which ``reg_ack`` fell is
+taken on the next edge, which is then its R0. The core's
 synchronizer takes that level on the
 first two ``core_clk`` edges after R0, and the access is carried out on the
 third (C3): a register write takes effect on C3, so a ``CONTROL`` write that
@@ -95,21 +97,30 @@ acknowledges on C3 and writes the memory on C4, a pattern memory read
 acknowledges on C5, a tap memory access once the tap memory is granted to it,
 and a capture read once the adapter has finished its own read. A transfer takes about 8 ``reg_clk`` cycles.
 Every access is acknowledged, including one that is refused or that names no
-register. While the core is in reset no acknowledge is given, and the request
-is carried out once the reset ends.
+register. No access is carried out while the core is in reset.
+A request that the core has not carried out when its reset comes waits, and
+is carried out and acknowledged once the reset ends. An access that the core
+finished before its reset is acknowledged, with its own read data, on the
+edges that the counts give, during the reset or after it, and is not carried
+out again. A memory access that ends on an edge on which the core's reset is
+already asserted is not acknowledged, and is carried out again once the reset
+ends.
 
 Around a reset of the front end alone, ``reg_clk`` rising edges are counted
-from the first one after ``reg_rst_n`` falls (A1) or rises (E1). A release
-within the reset synchronizer's recovery time of an edge can move E1 to the
-next edge. The front end's synchronous reset acts from A3 to E4, and E5 is
-the first edge on which it is out of reset. ``reg_ack`` can still rise or
-stay high on A1 and A2 for a transfer that the core carried out before the
-assertion, and is low from A3 on. No request is carried out while
-``reg_rst_n`` is asserted: one that the front end takes on A1 or A2 is
-dropped on A3, before the core acts on it, because the core already sees the
-front end's reset state (Manganite-TXFFE specification, Resets). A request
-that is high on E5 or on any later edge is taken, whether it was raised
-during the reset or held high through it:
+from the first one after ``reg_rst_n`` falls (A1) or rises (E1). The reset's
+path from the port into the front end is bounded at one ``core_clk`` period
+(900 ps, 850 ps in the speed grade), so a fall less than that before an edge
+can move A1 to the next edge, and a release within the reset synchronizer's
+recovery time of an edge can move E1 to the next edge. The front end takes no
+request from A1 on: on A1 and A2 it sees the reset's asynchronous level, and
+its synchronous reset acts from A3 to E4. E5 is the first edge on which it is
+out of reset. ``reg_ack`` rises or stays high on A1 and A2 where the counts
+above place it there, and is low from A3 on. A request taken before A1 can
+still be carried out after ``reg_rst_n`` falls, because its level and the
+front end's reset state reach the core through separate synchronizers
+(Manganite-TXFFE specification, Resets). A request that is high on E5 or on
+any later edge is taken, whether it was raised during the reset or held high
+through it:
 
 ========================================== ===========================
 ``reg_req``                                R0
@@ -119,6 +130,14 @@ it or before E6 and high on E4 or E5
 first high on E6 or later                  the first edge that samples
                                            it high
 ========================================== ===========================
+
+A request whose acknowledge was shown is not held through the reset in this
+sense. If ``reg_ack`` was high when an edge sampled ``reg_req`` high, before
+the reset or on A1 or A2, and no edge has sampled ``reg_req`` low since,
+nothing is taken on E5, and ``reg_ack`` stays low. The host's next request is
+taken once ``reg_req`` has been sampled low and rises again. A reset of the
+core clears that record, as at power-up, so after both resets together a
+request held high is taken on E5 as the table gives.
 
 The host must hold ``reg_req`` until ``reg_ack`` is high. A request that is
 lowered before E5 is not carried out if ``reg_req`` is low on E4, and is
@@ -158,6 +177,18 @@ Release 1.0 took a request only on a rising ``reg_req``. A request held high
 through the reset, raised while ``reg_rst_n`` was asserted, or first seen on
 E1 or E2, was not taken until ``reg_req`` had been seen low and rose again,
 so a four-phase host that kept it high waited for ``reg_ack`` indefinitely.
+
+The front end above is that of releases 2.2 and 3.1. Releases 1.1, 2.0, 2.1
+and 3.0 have release 1.1's, which differs in three cases. It can take a
+request on A1 or A2 where the reset's level has not reached it, and only the
+order of two synchronizers keeps that request from the core. The core's
+reset clears its acknowledge level and read data, so a core reset after the
+core has carried out an access, while the front end still drives its request
+level, makes the core carry the access out again on the reset state, a read
+in that window returns 0, and ``reg_ack`` can fall while ``reg_req`` is high
+and rise again with ``reg_req`` low. After a reset of the front end, a
+request still held high after its acknowledge is taken again on E5, with
+``reg_we``, ``reg_addr`` and ``reg_wdata`` as they are then.
 
 Register map
 ------------
@@ -203,7 +234,7 @@ bits  meaning
 9     a commit request is pending
 10    a load request is pending
 12:11 capture state: 0 idle, 1 armed, 2 done seen, 3 releasing (also after a reset of either side, until the minimum arm-low time has passed and ``done`` is seen low)
-13    an adapter pass is running
+13    an adapter pass is running, from the ``CAP_CTRL`` write that starts it, through its capture, until ``PASS_COUNT`` counts it
 14    the capture side is in reset, as seen in the core domain
 ===== ==================================================================
 
@@ -220,6 +251,8 @@ bit   set when
 5     an access names no register
 6     a capture or pass was aborted (done fell while armed, or the capture side was reset)
 ===== ==================================================================
+
+A bit that is set on the edge of the write that clears it stays set.
 
 ``TBL_CTRL``:
 
@@ -265,7 +298,9 @@ bits: memory p holds symbols 32 p to 32 p + 31, symbol 32 p + i in bits
 2i+1:2i. Part q of a row is bits 32 (q mod 2) + 31 : 32 (q mod 2) of memory
 q / 2. A write of an even part is held in the staging register, and a write
 of the odd part that follows writes the whole 64-bit memory word, with the
-held part as its low half. A read returns the named part. Parts 6 and 7 name
+held part as its low half. The core reset clears the staging register, so an
+odd part written after a core reset, or carried out again after one, writes 0
+as its low half. A read returns the named part. Parts 6 and 7 name
 nothing, and count as unmapped before the running-lane check. A write to
 ``CAPTURE`` is ignored without an error, and ``CAP_CTRL`` bits 28 to 30 read
 as 0.

@@ -132,7 +132,8 @@ single-port memories cannot give.
 The source symbols then pass two optional steps, in this order:
 
 * Gray coding (``LANE_CFG.gray``): 0, 1, 2, 3 become 0, 1, 3, 2. Binary form
-  and the constant source skip it.
+  and the constant source skip it. ``q`` selects the form of a PRBS only. A
+  user pattern takes Gray coding whatever ``q`` is.
 * Precoding (``LANE_CFG.precode``): P(i) = (G(i) - P(i-1)) mod 4, over the
   whole run, with P(-1) = 0 at the start of a run.
 
@@ -268,7 +269,9 @@ sign-sign zero-forcing step::
     W(k) = sat10(W(k) + step)   if e < 0
     W(k) unchanged              if e = 0
 
-where ``step`` is ``ADAPT_CTRL.step``. After the last tap the adapter
+where ``step`` is ``ADAPT_CTRL.step``. A pass takes the lane, cursor and
+spacing of ``CAP_CTRL`` and ``ADAPT_CTRL.step`` when it starts, and later
+writes act on the next pass. After the last tap the adapter
 requests a load of its lane and a commit, lowers ``arm`` and counts the pass
 in ``PASS_COUNT``. The pass is one step of every enabled tap. Software repeats
 passes until the taps settle.
@@ -366,6 +369,8 @@ The only crossings are these:
 * ``reg_if`` also passes the front end's reset state into ``core_clk``
   through a two-flop synchronizer, and the core takes no request while it is
   seen. The held request is copied into core registers before it is decoded.
+  From releases 2.2 and 3.1 on, that reset state, and not the core's own
+  reset, clears the acknowledge level and the held read data.
 * ``cap_if`` passes ``arm`` from core to capture and ``done`` and the capture
   side's reset state from capture to core, each through a two-flop
   synchronizer. The capture memory is written on ``cap_clk`` and read on
@@ -445,9 +450,13 @@ reset          minimum length                  clears
 ============== ============================== ==================================
 ``core_rst_n`` 16 ``core_clk`` cycles          lane pipelines, partitions' tables and
                                                pipelines, register file, builder,
-                                               adapter, core side of both crossings
+                                               adapter, core side of the capture
+                                               crossing and of the register
+                                               port's request
 ``cap_rst_n``  8 ``cap_clk`` cycles            capture side
-``reg_rst_n``  8 ``reg_clk`` cycles            register port front end
+``reg_rst_n``  8 ``reg_clk`` cycles            register port front end, and the
+                                               register port's acknowledge level
+                                               and read data in the core domain
 ============== ============================== ==================================
 
 The core reset takes 4 cycles through the synchronizer and the two stages and
@@ -459,10 +468,15 @@ A reset of one domain alone does this to the others:
 * ``core_rst_n`` alone: every lane stops and sends idle words, every table
   reads zero and every lane's shadow is invalid. A register request pending
   in the core domain waits and is carried out once the reset ends, on the
-  reset state, and is then acknowledged. The reset also clears the core's
-  acknowledge level, so a request that was already carried out, but whose
-  acknowledge the front end has not yet seen, is carried out a second time
-  on the reset state. A capture in progress is abandoned,
+  reset state, and is then acknowledged. An access that the core finished
+  before the reset keeps its acknowledge level and read data, so it is
+  acknowledged once, with its own data, and never carried out again. A
+  memory access that ends on an edge on which the reset is already asserted
+  is not acknowledged and is carried out again after the reset. In releases
+  1.0 to 2.1 and 3.0 the reset also clears the acknowledge level and read
+  data, so an access that was already carried out, but whose request level
+  the front end still drives, is carried out a second time on the reset
+  state (Interface, Register port protocol). A capture in progress is abandoned,
   as the capture side sees ``arm`` fall. Pattern and tap memories keep their
   contents, and a write that was under way may be lost, but no other word
   changes.
@@ -472,16 +486,19 @@ A reset of one domain alone does this to the others:
   A pass aborted so leaves the taps as its last completed update left them.
 * ``reg_rst_n`` alone: the front end drops its request level and returns no
   acknowledge for a transfer in progress. That transfer may or may not have
-  taken effect in the core. No request is carried out while ``reg_rst_n`` is
-  asserted, including one that the front end's synchronous stages still pass
-  on during the first two ``reg_clk`` edges of the reset, because the core
-  already sees the front end's reset state through its own synchronizer.
-  Once out of its reset, the front end takes a request that is high, whether
-  it was raised during the reset or held high through it, so a host that was
-  waiting for an acknowledge when the reset came is answered, and an access
-  that the core had already carried out is carried out a second time. The
-  edges on which a request is taken, and what a second access does, are
-  given in the interface document (Interface, Register port protocol).
+  taken effect in the core. The front end takes no request from the first
+  ``reg_clk`` edge that sees the reset until it is out of it. A request taken
+  before the reset
+  can still be carried out after ``reg_rst_n`` falls, since its level and
+  the reset state cross on separate synchronizers. Once out of its reset, the
+  front end takes a request that is high, whether it was raised during the
+  reset or held high through it, unless its acknowledge was already shown and
+  ``reg_req`` has not been seen low since. So a host that was waiting for an
+  acknowledge when the reset came is answered, an access that the core had
+  already carried out for it is carried out a second time, and a host that
+  holds ``reg_req`` after its acknowledge is not answered again. The edges on
+  which a request is taken, and what a second access does, are given in the
+  interface document (Interface, Register port protocol).
   An access that the core is still carrying out when the request level falls
   ends without an acknowledge, so a request taken just after the reset
   never takes the acknowledge or the read data of the access that the reset
@@ -490,8 +507,8 @@ A reset of one domain alone does this to the others:
   high through the reset waiting.
 
 No port accepts a transfer while the logic behind it is in reset: the
-register port gives no acknowledge while the core is in reset and carries out
-no request while its own front end is in reset, and the capture side
+register port carries out no access while the core is in reset and takes no
+request while its own front end is in reset, and the capture side
 stores nothing while the core is in reset, since ``arm`` is low.
 
 Floorplan
@@ -728,6 +745,10 @@ applied to a second copy of the sources, made from release 1.1's, so the
 frozen sources and release 1.1's copy stay as they are, and releases 1.0 and
 1.1 and the base still build from them.
 
+Releases 2.2 and 3.1 change the register front end of the grade's error
+insertion top and of release 3.0's top, and lay both tops out again
+(`Releases 2.2 and 3.1`_).
+
 Speed grade 112.5 GBd
 ---------------------
 
@@ -785,12 +806,21 @@ budget                                                   derivation             
 lane rate                                                96 symbols per core cycle         106.25 GBd    112.5 GBd
 ``core_clk`` and ``fwd_clkN``                            lane rate / 96                    1.107 GHz     1.171875 GHz
 ``set_max_delay`` on the crossings and the reset ports   one period, rounded down to 10 ps 900 ps        850 ps
+``reg_clk`` to ``core_clk`` bound (2.2 and 3.1)          half the period, rounded down     450 ps        420 ps
 partition port budgets (inputs and ``scan_out``)         50% of the period                 451.5 ps      426.5 ps
 top scan budget in ``func`` (chains 0 to 3, ``scan_en``) half the period                   451.5 ps      426.5 ps
 falling edge of ``fwd_clkN``                             45 to 55% of the period           406 to 497 ps 384 to 469 ps
 sub-DAC setup and hold at the pins                       0.45 T - 45 ps                    361 ps        339 ps
 minimum arm-low time                                     32 ``core_clk`` cycles            29 ns         27 ns
 ======================================================== ================================= ============= =============
+
+The register port's bound from ``reg_clk`` to ``core_clk`` is a second
+variable, ``REG_PORT_BOUND_PS``, set with the period in the configurations
+whose front end is mended (``txffe_lp`` and ``txffe_g112_eco``). The held
+request is copied into core registers last on C2, at least one period after
+its level reaches the synchronizer, so half a period leaves the other half
+for the skew of both clocks and setup. The other configurations leave it
+unset and keep one period.
 
 With T the period, a bus bit is stable from 45 ps after the rising edge of
 its ``fwd_clkN`` to 45 ps before the next one, and the sub-DAC samples on the
@@ -837,6 +867,12 @@ both modes, with release 1.1's testbench locked and unchanged, and its frozen
 check keeps release 1.1's ports, pins, pin order and outline. The bound on the
 partition's cell area after the scan swap is the one of `Spare cells`_,
 3,257 um2 with the spares, in place of release 2.0's 3,231.4 um2.
+
+From release 2.2 on, ``txffe_g112_eco`` lays the top out from its RTL instead
+(`Releases 2.2 and 3.1`_). The ECO's rules are kept in
+``eco/err_insert/metal_eco.mk``, which the build no longer includes. They
+last ran in the build at commit a55ae33, whose ``make err-eco`` gives release
+2.1's layout.
 
 The ECO is the configuration ``txffe_g112_eco``, with the grade top's locked
 limits, a frozen table whose start is the base's routed top, and the targets
@@ -1031,3 +1067,61 @@ check off there). The four-state run checks that the enable and test enable
 of every gate are known once the three resets have acted. Each of these
 checks fails on release 1.1's copy, and five gates enabled by a mode bit in
 place of their registers' own load conditions are each caught.
+
+Releases 2.2 and 3.1
+--------------------
+
+Releases 2.2 and 3.1 mend the register front end of the two tops that are
+delivered, the grade's error insertion top (``txffe_g112_eco``, release 2.2)
+and the low-power revision (``txffe_lp``, release 3.1). Their function,
+outlines, pins and pin order are otherwise those of releases 2.1 and 3.0, and
+their partitions are unchanged. The front end now behaves as the interface
+document gives (Interface, Register port protocol) in three cases:
+
+* The acknowledge level and the held read data follow the request level
+  alone, and the core's reset leaves them. An access that the core finished
+  before its reset is acknowledged once, with its own data, and is never
+  carried out again.
+* A record that ``reg_ack`` was shown, cleared when ``reg_req`` is sampled
+  low, survives a reset of either side alone, so a request still held after
+  its acknowledge is not taken again on E5. Both resets together clear it,
+  as at power-up.
+* The front end takes no request once the reset's asynchronous level has
+  reached it, so none is taken on A1 or A2.
+
+The change is the patch ``eco/reg_port/reg_if.patch``, applied to the
+revision's copy of the sources and to the grade's error insertion copy.
+Releases 1.0, 1.1 and 2.0 keep release 1.1's front end and build as before.
+The change adds three registers and alters the load terms of all 32 read
+data registers, which synthesis had merged with the core's reset into the
+read multiplexer, so both tops are laid out again from their RTL, with the
+settings of release 2.1's base and of release 3.0, rather than changed on
+metal. The bound from ``reg_clk`` to ``core_clk``
+is half a period for both (``REG_PORT_BOUND_PS``, `Speed grade 112.5 GBd`_).
+Release 2.2's frozen check keeps the grade base's ports, pins, pin order and
+outline, and release 3.1's those of release 1.1.
+
+The front end's own testbench (``tests/reg_port``) runs beside the locked
+one, on the RTL copies and on both netlists of each top, and in sign-off's
+coverage and mutants checks of both:
+
+========= ======================================================================
+run       what it checks
+========= ======================================================================
+``core``  a write, an ``ID`` read and a seed read cut by a core reset at its
+          minimum length just after the front end takes the acknowledge, with
+          ``reg_req`` lowered 0 to 2 cycles after ``reg_ack`` or held through
+          the reset; the register reads its reset value afterwards, a read
+          returns its own data, and no ``reg_ack`` rises without a request
+``front`` a read, a table load and (in release 2.2) an error insertion
+          acknowledged on A1 or A2 of a front end reset at its minimum length,
+          with ``reg_req`` lowered before E4, between E4 and E5 and after E5,
+          then other values on the bus; exactly one access and acknowledge,
+          and ``CONTROL`` still 0
+``keep``  a host waiting when a front end reset comes, requests raised during
+          it, and a request held through a core reset are each answered once
+========= ======================================================================
+
+Each run goes at ``reg_clk``'s own 10 ns and again at 2.5 ns. Every case that
+shows one of the faults fails on the copies with the patch reversed
+(``make reg-port-fault``).

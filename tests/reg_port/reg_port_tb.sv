@@ -617,6 +617,58 @@ module reg_port_tb;
     end_case();
   endtask
 
+  // a read of LANE_SEED1 still held after its acknowledge when both resets fall together. The core
+  // reset clears the record of the shown acknowledge, so the request is taken on E5 and read after
+  // the core reset, which has returned the seed to its reset value.
+  task automatic both_resets_held(input logic [31:0] value, input string name);
+    bit acked;
+    logic [31:0] data;
+    realtime expected;
+    begin_case(name);
+    write(A_LANE_SEED + 14'd4, value);
+    @(negedge reg_clk);
+    raise(0, A_LANE_SEED + 14'd4, 0);
+    wait_ack(acked, 40);
+    if (!acked)
+      fail("read of LANE_SEED1 got no acknowledge");
+    else if (reg_rdata !== value)
+      fail($sformatf("read of LANE_SEED1 gives %h, expected %h", reg_rdata, value));
+
+    wait_reg(3);
+    #0.3;
+    expected = 0;
+    acked = 0;
+    fork
+      pulse_core_reset();
+      pulse_front_reset();
+      begin
+        wait (reg_rst_n === 1'b1 && since_release == 5);
+        predict_ack(expected);
+      end
+      // the monitor counts the request afresh once the front end reset has taken reg_ack down
+      begin
+        wait (reg_ack === 1'b0);
+        ack_rises = 0;
+        wait_ack(acked, 60);
+        data = reg_rdata;
+      end
+    join
+    reg_req = 0;
+    if (!acked)
+      fail("read held through both resets got no acknowledge");
+    else if (data !== SEED_RESET)
+      fail($sformatf("read held through both resets gives %h, expected %h", data, SEED_RESET));
+    else if (rise_time != expected)
+      fail($sformatf("read held through both resets acknowledged at %0.4f ns, expected %0.4f ns (R0 on E5)",
+                     rise_time, expected));
+
+    wait_ack_low(40, "after the read");
+    expect_read(A_ID, ID_VALUE, "ID after both resets");
+    settle();
+    recover();
+    end_case();
+  endtask
+
   task automatic test_keep();
     front_reset_waiting(0, 32'h1111_2222, "keep_front_waiting_a1");
     front_reset_waiting(1, 32'h3333_4444, "keep_front_waiting_r0");
@@ -624,6 +676,7 @@ module reg_port_tb;
     front_reset_raised(4, "keep_front_raised_e4");
     core_reset_waiting(0, 32'h5555_6666, "keep_core_raised");
     core_reset_waiting(1, 32'h7777_0000, "keep_core_with_request");
+    both_resets_held(32'h2233_4455, "keep_both_resets_held");
   endtask
 
   // run

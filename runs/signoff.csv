@@ -98,37 +98,3 @@ txffe_g112,setup_slack_ns,0.013502
 txffe_g112,synth_cells,29683
 txffe_g112,timed_endpoints,34064
 txffe_g112,wire_length_um,485286
-txffe_g112_eco,bench_latency_cycles,8
-txffe_g112_eco,bench_latency_spread_cycles,0
-txffe_g112_eco,bench_symbols_per_cycle,96
-txffe_g112_eco,cell_area_um2,5317.65
-txffe_g112_eco,core_area_um2,69878.1
-txffe_g112_eco,die_area_um2,130114
-txffe_g112_eco,excepted_endpoints,6508
-txffe_g112_eco,exceptions,13
-txffe_g112_eco,hold_slack_ns,0.007783
-txffe_g112_eco,max_delays_ns,0.85
-txffe_g112_eco,multicycles,-1
-txffe_g112_eco,period_ns,0.853
-txffe_g112_eco,power_mw,180.308
-txffe_g112_eco,setup_slack_ns,0.013502
-txffe_g112_eco,synth_cells,29530
-txffe_g112_eco,timed_endpoints,34072
-txffe_g112_eco,wire_length_um,486974
-txffe_lp,bench_latency_cycles,8
-txffe_lp,bench_latency_spread_cycles,0
-txffe_lp,bench_symbols_per_cycle,96
-txffe_lp,cell_area_um2,5367.19
-txffe_lp,core_area_um2,69878.1
-txffe_lp,die_area_um2,130114
-txffe_lp,excepted_endpoints,6508
-txffe_lp,exceptions,13
-txffe_lp,hold_slack_ns,0.006532
-txffe_lp,max_delays_ns,0.9
-txffe_lp,multicycles,-1
-txffe_lp,period_ns,0.903
-txffe_lp,power_mw,124.217
-txffe_lp,setup_slack_ns,0.015807
-txffe_lp,synth_cells,29129
-txffe_lp,timed_endpoints,34176
-txffe_lp,wire_length_um,491608

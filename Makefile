@@ -153,8 +153,8 @@ picture: doc/ffe_half_placement.png doc/ffe_half_layout.png doc/txffe_layout.png
 # frozen and release 1.1's patched copy of both, which differs in one line of each file it
 # patches, runs the mutants in txffe_eco. The grade's base has release 1.1's RTL and testbench,
 # so CI gives it the lock, design and early checks, and its testbench at 853 ps runs in the whole
-# sign-off. Release 2.1's ECO has RTL and a testbench of its own, which CI runs with coverage and
-# mutants. Release 3.0's partition has release 1.x's RTL and testbench, which ffe_half runs, so CI
+# sign-off. The grade's error insertion top has RTL and a testbench of its own, which CI runs with
+# coverage and mutants. Release 3.0's partition has release 1.x's RTL and testbench, which ffe_half runs, so CI
 # gives it the lock, design and early checks and the floorplan check; its top has RTL of its own
 # under release 1.1's testbench, which CI runs with coverage and mutants.
 # the bench builds take about 1 GB each
@@ -166,7 +166,7 @@ CI_BENCHES := ffe_half:lock,design,bench,coverage,mutants txffe:lock,design,benc
 ci_checks = $(word 2,$(subst :, ,$(filter $(1):%,$(CI_BENCHES))))
 CI_EARLY := ffe_half:build/ffe_half/placed.def txffe:build/txffe/synth.v \
 	ffe_half_g112:build/ffe_half_g112/placed.def txffe_g112:build/txffe_g112/synth.v \
-	ffe_half_lp:build/ffe_half_lp/placed.def txffe_lp:build/txffe_lp/synth.v
+	ffe_half_lp:build/ffe_half_lp/placed.def txffe_lp:build/txffe_lp/synth.v txffe_g112_eco:build/txffe_g112_eco/synth.v
 ci_early = $(word 2,$(subst :, ,$(filter $(1):%,$(CI_EARLY))))
 
 CI_BENCH_TARGETS := $(foreach entry,$(CI_BENCHES),bench-$(word 1,$(subst :, ,$(entry))))

@@ -23,11 +23,12 @@ DESIGN_JSON_txffe_g112_eco := $(ERR_DESIGN)
 BLACKBOXES_txffe_g112_eco := ffe_half
 EQUIV_CLOCKS_txffe_g112_eco := core_clk cap_clk reg_clk
 MACRO_LIBS_txffe_g112_eco := $(MACRO_LIBS_txffe)
-MACRO_LEFS_txffe_g112_eco := $(MACRO_LEFS_txffe_g112)
+MACRO_LEFS_txffe_g112_eco = $(MACRO_LEFS_txffe_g112)
 PICTURE_WIDTH_txffe_g112_eco := 900
 ERR_RESULTS = $(call results_dir,txffe_g112_eco)
 
-build/txffe_g112_eco/placed.def: $(GRADE_PARTITION_FILES) flow/common/spares.tcl flow/txffe_g112/config.mk \
+# the grade's partition files are named in grade.mk, which is read later
+build/txffe_g112_eco/placed.def: $$(GRADE_PARTITION_FILES) flow/common/spares.tcl flow/txffe_g112/config.mk \
 	flow/txffe_g112/post_global_place.tcl
 build/txffe_g112_eco/final.def: flow/txffe_g112/post_cts.tcl
 build/txffe_g112_eco/placed_timing.rpt: MACRO_LIBS_txffe_g112_eco += build/ffe_half_g112/views/ffe_half_slow.lib

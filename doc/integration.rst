@@ -419,6 +419,21 @@ The base's partition
 differs from release 2.0's by its spare cells, so the views of release 2.0
 and release 2.1 must not be mixed either.
 
+Releases 2.2 and 3.1
+--------------------
+
+Releases 2.2 and 3.1 take the place of releases 2.1 and 3.0 with the same
+function, outline, pins, pin order and partitions, and with the register
+front end of the interface document (Interface, Register port protocol).
+Both tops are laid out again, so their views must not be mixed with those of
+releases 2.1 and 3.0. Release 2.2's top is laid out from its RTL rather than
+changed on metal, so it is no longer a metal-only change of the grade's base:
+a chip made from release 2.1's base layers needs all of release 2.2's masks.
+It has spare clusters from the grade's settings, and the table in
+``doc/spare_clusters.rst`` gives those of release 2.1's layouts.
+``make handoff-g112`` and ``make handoff-lp`` build the views of releases 2.2
+and 3.1.
+
 Release 3.0
 -----------
 

@@ -88,4 +88,6 @@ ffe_half_g112 3.0     1b3f31a  route  +6.3     0        +8.3 45 / 23  0   3,623 
 txffe_g112_eco 3.0    1b3f31a  ECO    +13.5    0        +7.8 0        0   66,768     lp_closing31.rst
 ffe_half_lp 3.0       1b3f31a  route  +9.2     0        +9.8 n/a      0   3,693      lp_closing31.rst
 txffe_lp 3.0          1b3f31a  route  +15.8    0        +6.5 n/a      0   n/a        lp_closing31.rst
+txffe_lp 3.1          789241b  route  +15.8    0        +6.4 n/a      0   n/a        reg_port.rst
+txffe_g112_eco 2.2    789241b  route  +13.5    0        +9.4 n/a      0   n/a        reg_port.rst
 ===================== ======== ====== ======== ======== ==== ======== === ========== =======================

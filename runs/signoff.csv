@@ -98,3 +98,37 @@ txffe_g112,setup_slack_ns,0.013502
 txffe_g112,synth_cells,29683
 txffe_g112,timed_endpoints,34064
 txffe_g112,wire_length_um,485286
+txffe_g112_eco,bench_latency_cycles,8
+txffe_g112_eco,bench_latency_spread_cycles,0
+txffe_g112_eco,bench_symbols_per_cycle,96
+txffe_g112_eco,cell_area_um2,5331.7
+txffe_g112_eco,core_area_um2,69878.1
+txffe_g112_eco,die_area_um2,130114
+txffe_g112_eco,excepted_endpoints,6512
+txffe_g112_eco,exceptions,13
+txffe_g112_eco,hold_slack_ns,0.009438
+txffe_g112_eco,max_delays_ns,1.27
+txffe_g112_eco,multicycles,-1
+txffe_g112_eco,period_ns,0.853
+txffe_g112_eco,power_mw,180.36
+txffe_g112_eco,setup_slack_ns,0.01352
+txffe_g112_eco,synth_cells,29547
+txffe_g112_eco,timed_endpoints,34088
+txffe_g112_eco,wire_length_um,492917
+txffe_lp,bench_latency_cycles,8
+txffe_lp,bench_latency_spread_cycles,0
+txffe_lp,bench_symbols_per_cycle,96
+txffe_lp,cell_area_um2,5390.88
+txffe_lp,core_area_um2,69878.1
+txffe_lp,die_area_um2,130114
+txffe_lp,excepted_endpoints,6512
+txffe_lp,exceptions,13
+txffe_lp,hold_slack_ns,0.006431
+txffe_lp,max_delays_ns,1.35
+txffe_lp,multicycles,-1
+txffe_lp,period_ns,0.903
+txffe_lp,power_mw,124.324
+txffe_lp,setup_slack_ns,0.015811
+txffe_lp,synth_cells,29357
+txffe_lp,timed_endpoints,34184
+txffe_lp,wire_length_um,500715

@@ -13,7 +13,9 @@ design, laid out again in the same outline and with the same pins. Release
 insertion to its top as a metal-only ECO on them. Release 3.0 is a
 low-power revision of the 106.25 GBd block, with release 1.1's function,
 outline and pins, clock gates in front of every SRAM and on the top's
-register groups, and both levels laid out again.
+register groups, and both levels laid out again. Releases 2.2 and 3.1 mend
+the register front end of the grade's error insertion top and of release
+3.0's top, both laid out again.
 
 ![txffe layout](doc/txffe_layout.png)
 
@@ -23,9 +25,100 @@ the arm, and the notch at the upper right. Release 1.1 adds one gate to it. [The
 and [its placement](doc/ffe_half_placement.png) are beside it, with the
 grade's [routed top](doc/txffe_g112_layout.png) and [partition](doc/ffe_half_g112_layout.png),
 the base of release 2.1 with its spare cells, built from commit 1421ab6, and
-release 3.0's [routed top](doc/txffe_lp_layout.png) and
+release 3.1's [routed top](doc/txffe_lp_layout.png), drawn from its release
+run on commit 789241b, with release 3.0's
 [partition](doc/ffe_half_lp_layout.png), drawn from its release run on
-commit 1b3f31a.
+commit 1b3f31a and unchanged since.
+
+## Releases 3.1 and 2.2
+
+Releases 3.1 and 2.2 are commit 789241b, with the placement rule of commit
+ba10b4f for an empty build folder (below). They mend the register front end
+of the two tops that are delivered, release 3.0's `txffe_lp` (release 3.1)
+and the grade's error insertion top `txffe_g112_eco` (release 2.2), and keep
+their function, outlines, pins and pin order. The front end's acknowledge
+level and held read data follow the request level and no longer take the
+core's reset, so an access that the core finished before its reset is
+acknowledged once with its own data and never carried out again. A record
+that `reg_ack` was shown survives a reset of either side alone, so a request
+still held after its acknowledge is not taken again on E5. No request is
+taken once the front end sees its reset, so none is taken on A1 or A2. The
+`reg_clk` to `core_clk` bound is half a core period (450 and 420 ps), so that
+the held request settles before C2 with both clocks' skew counted
+(interface, Register port protocol; specification, Resets and Releases 2.2
+and 3.1). The change is the patch in [eco/reg_port](eco/reg_port), applied to
+both tops' copies of the sources. Releases 1.0, 1.1 and 2.0 keep release
+1.1's front end and its one-period bound, and releases 2.1 and 3.0 as
+delivered have it too.
+
+The change adds three registers and alters the load terms of all 32 read
+data registers, which synthesis had merged with the core's reset, so both
+tops are laid out again from their RTL rather than changed on metal. Release
+2.1's metal-only ECO scripts stay in eco/err_insert with their rules in
+eco/err_insert/metal_eco.mk, which the build no longer includes; they last
+ran in the build at commit a55ae33. The partitions do not change.
+
+The front end's own testbench ([tests/reg_port](tests/reg_port)) cuts
+acknowledged transfers with a core reset or a front end reset at their
+minimum lengths, with the host lowering `reg_req` at each point that the
+protocol allows, and keeps the cases that must still be answered. Every
+fault case fails on both copies with the mend reversed (14 and 16 cases,
+`make reg-port-fault`), and every run passes on both RTL copies and on both
+netlists of each top. It also runs in sign-off's coverage and mutants checks
+of both tops ([runs/reg_port.rst](runs/reg_port.rst)).
+
+The release run was made from a fresh clone of commit 789241b with an empty
+build folder. `make -k -j4 THREADS=4 signoff` built every release's layouts
+and ran the sign-off command on all eight configurations and both pattern
+workload variants and the own checks on their layouts, with at most three
+top runs at a time ([runs/reg_port.rst](runs/reg_port.rst)). In that empty
+folder the error insertion top's placement started before the grade
+partition's views existed and stopped, since its rule named them through a
+variable set later (mended in commit ba10b4f). The run ended with status 2
+after 163 minutes, from that placement alone, with 42.3 GB of memory in use
+at the most. The top's layout was then built in the same clone with `make
+err-layout`, and its sign-off (with `--record`), own checks and front end
+testbench runs on its netlists followed there by hand. `make handoff-lp` and
+`make handoff-g112` built 22 views each, which passed their check, with
+release 1.1's pin order.
+
+- `txffe_lp` (release 3.1) is not signed off: SIGNOFF OPEN, on the port
+  buffer `tool:` row and on the levels item, which follows the partition's
+  open power goal, as in release 3.0. Its goals passed (124.3 mW, at most
+  125), as did its frozen check of release 1.1's ports, pins, pin order and
+  outline, equivalence, gatesim, coverage (91.5% of lines, 93.7% of
+  branches), mutants (30 of 30, control 20 of 20) and the other checks. Its
+  figures were recorded by this first whole run of the new layout.
+- `txffe_g112_eco` (release 2.2) is not signed off: SIGNOFF OPEN, on the port
+  buffer `tool:` row alone, as release 2.1. Its frozen check keeps the
+  grade base's ports, pins, pin order and outline, and its goals,
+  equivalence with its RTL's synthesis, gatesim, coverage (91.4% of lines,
+  93.5% of branches), mutants (30 of 30, control 20 of 20) and the other
+  checks passed. Its figures were recorded by this first whole run of the
+  new layout.
+- `ffe_half_lp` keeps its verdict, SIGNOFF OPEN on its power goal (8.66 mW
+  against 8.0), and `ffe_half` and `ffe_half_g112` SIGNOFF PASS. `txffe`,
+  `txffe_eco` and `txffe_g112` stay SIGNOFF OPEN on the port buffer row
+  alone. Their record checks compared their figures with the record and
+  passed, with the constraints as edited for the mended tops.
+- The own checks passed on the layouts of both releases in the release
+  clone. The front end's testbench passed 6 of 6 runs on each netlist of
+  both tops, and release 3.1's own testbench 9 of 9 on its RTL and both
+  netlists, with its bad inputs failing as they must. The power targets of
+  release 3.0 still hold at release 3.1 (pattern workload 120.4 mW, -27.5%;
+  the top's own cells 14.58 mW, -11.3%).
+
+| target | release 3.0 | release 3.1 | release 2.1 (ECO) | release 2.2 | check |
+|---|---|---|---|---|---|
+| sign-off setup at SS, bus at the pins | +15.8 ps | +15.8 ps | +13.5 ps | +13.5 ps |
+| sign-off hold at FF | +6.5 ps | +6.4 ps | +7.8 ps | +9.4 ps |
+| `reg_clk` to `core_clk` bound, worst slack at SS | 900 ps | 450 ps, +118.9 ps | 850 ps | 420 ps, +130.5 ps |
+| flat setup at SS, hold at FF (own check) | +9.2 ps, +6.5 ps | +9.2 ps, +6.4 ps | +6.2 ps, +7.8 ps (base) | +6.2 ps, +9.1 ps |
+| core_clk skew at SS and FF (own check) | 72.9 ps, 38.9 ps | 77.8 ps, 39.9 ps | 35.5 ps, 29.0 ps (base) | 44.3 ps, 41.0 ps |
+| top cells, cell area | 39,669, 5,367 um2 | 39,899, 5,391 um2 | 39,249, 5,318 um2 | 39,376, 5,332 um2 |
+| power on the locked workload | 124.2 mW | 124.3 mW | 180.3 mW | 180.4 mW |
+| SLVT share of all cells, IR sum per rail (own checks) | 8.05%, 0.96% and 0.88% | 7.79%, 0.96% and 0.88% | 11.56%, 2.41% and 2.38% (base) | 11.69%, 2.41% and 2.38% |
+| coverage of lines and branches, mutants | 91.5%, 93.7%, all caught | 91.5%, 93.7%, all caught | 91.4%, 93.5%, all caught | 91.4%, 93.5%, all caught |
 
 ## Release 3.0
 
@@ -337,31 +430,32 @@ the same figures again. The grade's column comes from release 2.1's closing
 run (the base with spare cells), in the same way from the runs of
 `ffe_half_g112` and `txffe_g112` and the own checks on their layouts;
 release 2.0's figures for the grade without spares are in its own section
-above, and the ECO's in release 2.1's. Release 3.0's column comes from its
-release run on commit 1b3f31a, from the whole runs of `ffe_half_lp` and
-`txffe_lp` and the own checks on their layouts.
+above, and the ECO's in release 2.1's, with release 2.2's top in its own
+section. Release 3.1's column comes from its release run on commit 789241b,
+from the whole runs of `ffe_half_lp` and `txffe_lp` and the own checks on
+their layouts; release 3.0's figures are in its own section.
 
-| target | limit | release 1.x at 903 ps | grade's base at 853 ps (release 2.1) | release 3.0 at 903 ps | check |
+| target | limit | release 1.x at 903 ps | grade's base at 853 ps (release 2.1) | release 3.1 at 903 ps | check |
 |---|---|---|---|---|---|
 | setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 | partition +6.3 ps (bus at its pins; +46.0 ps inside), top +14.0 ps, flat across both levels +6.2 ps | partition +6.3 ps (bus at its pins), top +13.5 ps, flat +6.2 ps | partition +9.2 ps, top +15.8 ps, flat +9.2 ps | sign-off slack at each level; own flat timing |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | partition +8.3 ps, top +7.8 ps, flat +7.8 ps (FF) | partition +9.8 ps, top +6.5 ps, flat +6.5 ps (FF) | sign-off slack; own flat timing |
-| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | flat +536.5 ps setup (SS), +7.8 ps hold (FF) | flat +574.5 ps setup (SS), +6.5 ps hold (FF) | own flat timing |
-| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | 312.5 ps SS, 192.0 ps FF | 324.4 ps SS, 198.4 ps FF | own clock tree check, flat |
-| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | 35.5 ps SS, 29.0 ps FF, spare registers among the sinks | 72.9 ps SS, 38.9 ps FF, with the SRAM clock pins and the spare registers among the sinks (the first release run's layout: 112.5 ps SS, over the target) | own clock tree check, flat |
-| bus against its fwd_clk, at the pins | +/-45 ps | -25.6 to +38.8 ps SS, -11.3 to +25.9 ps FF, all eight buses | -24.6 to +38.8 ps SS, -10.3 to +25.7 ps FF | -24.4 to +35.8 ps SS, -11.9 to +23.8 ps FF | own skew report, flat; the hand-off's report reads within 0.2 ps |
-| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | 50.63 to 51.24% | 50.70 to 51.12% | own skew report, flat |
-| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | 48.3 ps SS, 25.9 ps FF | 50.9 ps SS, 27.3 ps FF | own skew report, flat |
-| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | 12.50% partition, 6.86% top, 11.56% total | 8.27% partition, 6.92% top, 8.05% total | own VT share check |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.3 ps, top +7.6 ps, flat +7.6 ps (FF) | partition +8.3 ps, top +7.8 ps, flat +7.8 ps (FF) | partition +9.8 ps, top +6.4 ps, flat +6.4 ps (FF) | sign-off slack; own flat timing |
+| shift mode, setup and hold | slack >= 0 | flat +533.6 ps setup (SS), +7.6 ps hold (FF) | flat +536.5 ps setup (SS), +7.8 ps hold (FF) | flat +117.9 ps setup (SS), +6.4 ps hold (FF); the worst shift paths are now the register port's held request into the core under its 450 ps bound | own flat timing |
+| core_clk insertion to any partition register | <= 595 ps | 311.0 ps SS, 193.3 ps FF | 312.5 ps SS, 192.0 ps FF | 326.2 ps SS, 200.2 ps FF | own clock tree check, flat |
+| core_clk skew across the hierarchy | <= 100 ps | 44.6 ps SS, 32.7 ps FF | 35.5 ps SS, 29.0 ps FF, spare registers among the sinks | 77.8 ps SS, 39.9 ps FF, with the SRAM clock pins and the spare registers among the sinks (release 3.0: 72.9 ps SS; its first release run's layout: 112.5 ps SS, over the target) | own clock tree check, flat |
+| bus against its fwd_clk, at the pins | +/-45 ps | -25.6 to +38.8 ps SS, -11.3 to +25.9 ps FF, all eight buses | -24.6 to +38.8 ps SS, -10.3 to +25.7 ps FF | -24.4 to +35.8 ps SS, -11.9 to +23.8 ps FF | own skew report, flat; the hand-off's report reads within 0.3 ps |
+| fwd_clk high time | 45 to 55% | 50.74 to 51.13% | 50.63 to 51.24% | 50.70 to 51.17% | own skew report, flat |
+| lane pair clock match, 5% OCV on the unshared paths | <= 60 ps | 49.7 ps SS, 27.9 ps FF (worst pair) | 48.3 ps SS, 25.9 ps FF | 49.7 ps SS, 26.1 ps FF | own skew report, flat |
+| SLVT share of cells | <= 28% | 9.09% partition, 6.30% top, 8.62% total | 12.50% partition, 6.86% top, 11.56% total | 8.27% partition, 5.38% top, 7.79% total | own VT share check |
 | static IR drop, both levels added, per rail | <= 3% | top 2.00% VDD and 1.97% VSS, partition 0.28% each, sum 2.28% and 2.25% | top 2.11% VDD and 2.08% VSS, partition 0.30% each, sum 2.41% and 2.38% | top 0.70% VDD and 0.62% VSS, partition 0.26% each, sum 0.96% and 0.88% | sign-off ir at each level; own sum. It rests on the SRAM powers that sign-off's power analysis takes from their typical Liberty views on the workload: 3.11 mW per 256x64, 3.78 mW per 128x64 and 3.11 mW for the 64x28 in release 1.x, each above the budgets, so the figure is an estimate on the high side |
-| cells | about 234,000 | 232,162 (24,194 a partition, 38,610 top) | 233,673 (24,303 a partition, of which 180 spares; 39,249 top, of which 645 spares) | 238,077 (24,801 a partition, of which 180 spares; 39,669 top, of which 645 spares) | own VT share count of the routed netlists |
+| cells | about 234,000 | 232,162 (24,194 a partition, 38,610 top) | 233,673 (24,303 a partition, of which 180 spares; 39,249 top, of which 645 spares) | 238,307 (24,801 a partition, of which 180 spares; 39,899 top, of which 645 spares) | own VT share count of the routed netlists |
 | partition cell area after the scan swap | grade: at most 52.5% of the core box (3,257 um2), spares included | 3,231.4 um2 (52.1%) | 3,256.2 um2 (52.49%), of which spares 24.8 um2; the base's bound is 52.5% of the core | 3,256.2 um2 (52.49%), of which spares 24.8 um2 | own floorplan check |
 | outline | 130,200 um2 top, 6,600 um2 partition | 130,113.6 um2 and 6,595.4 um2 | the same, ports, pins and pin order equal release 1.1's | the same; ports, pins and pin order equal release 1.1's | sign-off goals and the grade's frozen check |
 | pattern start to first sample | <= 11 cycles (grade: 8) | 8 | 8 | 8 | testbench workload, FIGURE |
 | latency spread over the eight partitions | 0 cycles | 0 | 0 | 0 | testbench workload, FIGURE |
 | symbols per lane per cycle | 96 | 96 | 96 | 96 | testbench workload, FIGURE |
-| coverage of lines and branches | >= 90% | top 91.1% and 93.5%, partition 100% | top 91.4% and 93.5%, partition 100% | top 91.5% and 93.7% with the revision's own testbench (91.2% and 93.4% by the locked one alone), partition 100% | sign-off coverage |
+| coverage of lines and branches | >= 90% | top 91.1% and 93.5%, partition 100% | top 91.4% and 93.5%, partition 100% | top 91.5% and 93.7% with the revision's and the front end's own testbenches beside the locked one, partition 100% | sign-off coverage |
 | mutants caught | >= 85%, >= 70% in control | 30 of 30 and 20 of 20 at each level | 30 of 30 and 20 of 20 at each level | 30 of 30 and 20 of 20 at each level | sign-off mutants |
-| power at TT on the workload | none | top 171.0 mW, with 8.51 mW in each partition | top 180.3 mW, with 8.92 mW in each partition | top 124.2 mW, with 8.66 mW in each partition (targets in the release 3.0 section) | sign-off power |
+| power at TT on the workload | none | top 171.0 mW, with 8.51 mW in each partition | top 180.3 mW, with 8.92 mW in each partition | top 124.3 mW, with 8.66 mW in each partition (targets in the release 3.0 section; release 3.1's pattern workload 120.4 mW, -27.5%, and the top's own cells 14.58 mW, -11.3%, both met) | sign-off power |
 
 The die is L-shaped, with a bounding box of 461.592 x 281.880 um (130,113.6
 um2, within the outline of 130,200 um2 in the limits) and 106,684.6 um2 less
@@ -425,11 +519,25 @@ Open, in both grades unless named:
   saving there is the views' and not a measured macro's.
 
 - The top's port buffer item, a `tool:` row at `txffe`, `txffe_eco`,
-  `txffe_g112` and `txffe_g112_eco`. Its reason is true at the grade's base
-  and at the ECO, whose partitions drive every bus pin from their own BUFx4
-  port buffer, and the grade partition's own item passes. The item was run
-  again with the sign-off command of this release (1.6d) and still counts
-  the 3,080 partition-driven ports.
+  `txffe_g112`, `txffe_g112_eco` and `txffe_lp`. Its reason is true at every
+  top, whose partitions drive every bus pin from their own BUFx4 port
+  buffer, and each partition's own item passes. The item was run again in
+  release 3.1's run with the sign-off command 1.6d and still counts the
+  3,080 partition-driven ports.
+- The register front end's testbench counts acknowledges and reads registers
+  back, so a second table load or inserted error that raised no acknowledge
+  would go unseen; its reset offsets are fixed rather than swept, and both
+  resets together are tried with one overlap. Simulation has no wire delay,
+  so a request taken just before A1, whose level races the reset state to
+  the core, is not simulated; the design takes none once the reset has
+  reached the front end, and sign-off bounds that path from the port.
+- Sign-off's figure `max_delays_ns` reads 1.35 ns for release 3.1 and 1.27
+  ns for release 2.2, the sum of the two bounds in the constraints (0.9 and
+  0.45, 0.85 and 0.42); the longest bound is 0.9 and 0.85 ns, as before, and
+  the sdc and constrained checks pass.
+- Release 2.1's metal-only ECO scripts and its table of spare clusters
+  (doc/spare_clusters.rst) were not run in this release; they last ran at
+  commit a55ae33.
 - Global routing of the grade's partition ends 23 tracks over the adjusted
   capacity on 23 gcell edges with the spare cells, not 0 (release 2.0's: 19
   on 19; release 1.x's: 3 on 3). Every edge still has free tracks, and
@@ -440,9 +548,9 @@ Open, in both grades unless named:
   that the cell area stays within 52.5% of the core; a register is then
   within about 23 um of a cluster, not 21. The top's clusters are within
   about 31 um of every register.
-- The ECO's pulse registers stand beside the decode and not, as the plan
+- Release 2.1's ECO's pulse registers stood beside the decode and not, as the plan
   drew them, beside the lanes' word registers, because the decode ends late
-  in the cycle (runs/g112_eco.rst). Their scan coverage is lost, as for any
+  in the cycle (runs/g112_eco.rst). Their scan coverage was lost, as for any
   spare register put into service.
 - The error insertion test cannot see an error inserted in or just after a
   core reset on the bus, since that reset clears the tables and every sample
@@ -452,12 +560,12 @@ Open, in both grades unless named:
   (the frontreset run), and the specification gives no edge for a write
   held through a core reset, so the test does not place that error. Its
   sample vectors cover eight taps, its error windows five to eight.
-- The decode terms that the ECO takes from the netlist are found by
+- The decode terms that release 2.1's ECO took from the netlist were found by
   simulating 384 random vectors; the sign-off command's equivalence and RTL
-  checks prove the result.
+  checks proved the result. Release 2.2 is synthesized from its RTL.
 - The SRAMs' timing and power views are typical only, so the paths into and
   out of them, their power and the drop that rests on it are estimates.
-- The ECO's 12 testbench runs took 41 s together on a loaded machine,
+- Release 2.1's ECO's 12 testbench runs took 41 s together on a loaded machine,
   against the 40 s that keeps the netlist and mutant runs short; the error
   insertion test adds about 0.7 s to the frontreset run. No pacing change
   was made.
@@ -481,9 +589,10 @@ Open, in both grades unless named:
 | constraints/ | SDC of both levels, modes func and shift, for both grades (`CORE_PERIOD_PS`) |
 | flow/ | floorplan, power grid, placement, clock tree and routing settings and scripts; the grade's settings in flow/ffe_half_g112, flow/txffe_g112 and its make rules in flow/grade.mk; the spare cells in flow/common/spares.tcl; release 3.0's settings in flow/ffe_half_lp, flow/txffe_lp and its power recovery in flow/common/recover_power.tcl |
 | tools/ | the make include and scripts that name the synthesis, layout, simulation and equivalence tools, with their versions |
-| signoff/ | sign-off configuration and limits of every configuration (both levels of release 1.x, release 1.1's ECO, both levels of the grade, release 2.1's ECO, both levels of release 3.0 and the pattern workload variants of releases 1.1 and 3.0), and the list of open items |
-| eco/ | release 1.1: the RTL and testbench patches, the ECO script on the routed top and its make rules; eco/err_insert: release 2.1's RTL, model and testbench patches, its ECO scripts and make rules; eco/lp: release 3.0's RTL and SRAM model patches and its make rules |
+| signoff/ | sign-off configuration and limits of every configuration (both levels of release 1.x, release 1.1's ECO, both levels of the grade, the grade's error insertion top (release 2.2), both levels of release 3.1 and the pattern workload variants of releases 1.1 and 3.1), and the list of open items |
+| eco/ | release 1.1: the RTL and testbench patches, the ECO script on the routed top and its make rules; eco/err_insert: release 2.1's RTL, model and testbench patches and its make rules, with release 2.1's metal-only ECO scripts and their rules (metal_eco.mk, outside the build); eco/lp: release 3.0's RTL and SRAM model patches and its make rules; eco/reg_port: the register front end's patch of releases 2.2 and 3.1 and its testbench's make rules |
 | tests/lp/ | release 3.0's own testbench, gate census and four-state gate check; tests/faults/lp_bench holds the gating faults that it must catch |
+| tests/reg_port/ | the register front end's own testbench (releases 2.2 and 3.1) |
 | runs/ | table of runs and records of the runs that decided something |
 
 ## Continuous integration
@@ -508,9 +617,9 @@ run took 16.1 minutes beside its six sign-off runs.
 | `txffe_eco` (release 1.1) | lock, design, testbench, coverage, mutants | early sign-off, because the ECO has no stage before its routed database, and the layout checks; `make signoff` runs them |
 | `ffe_half_g112` | lock, design; flow through global placement with the spare cells and the floorplan check (boxes, cell area after the scan swap with spares, utilization, spares fixed and tied, spare flops apart from the chains) and its three bad inputs; early sign-off of the placement | testbench, coverage and mutants, because the base has release 1.1's RTL and testbench, which `txffe_eco` runs at 903 ps; `make signoff` runs them at 853 ps |
 | `txffe_g112` | lock, design; early sign-off of the synthesized netlist | as for `ffe_half_g112` |
-| `txffe_g112_eco` (release 2.1) | lock, design, testbench, coverage, mutants; the patched model's tests and vectors; the error insertion test on release 1.1's RTL, which must fail | early sign-off, because the ECO has no stage before its routed database, and the layout checks; `make signoff` runs them |
+| `txffe_g112_eco` (release 2.2) | lock, design, testbench, coverage and mutants with the register front end's testbench beside the locked one; early sign-off of the synthesized netlist; the patched model's tests and vectors; the error insertion test on release 1.1's RTL, which must fail; the front end's testbench on the RTL and its bad inputs | the front end's testbench on the netlists and the layout checks, which `make signoff` runs |
 | `ffe_half_lp` (release 3.0) | lock, design; flow through global placement with the spare cells and the floorplan check; early sign-off of the placement | testbench, coverage and mutants, because the partition's RTL and testbench are release 1.x's, which `ffe_half` runs; the layout checks, which `make signoff` runs |
-| `txffe_lp` (release 3.0) | lock, design, testbench, coverage and mutants with the revision's own testbench beside the locked one; early sign-off of the synthesized netlist; the revision's own testbench on its RTL, its four-state gate check, and their bad inputs (release 1.1's copy, five gating faults, a gate without reset) | the revision's own testbench on the netlists and the layout checks, which `make signoff` runs |
+| `txffe_lp` (release 3.1) | lock, design, testbench, coverage and mutants with the revision's own testbench and the register front end's beside the locked one; early sign-off of the synthesized netlist; the revision's own testbench on its RTL, its four-state gate check, and their bad inputs (release 1.1's copy, five gating faults, a gate without reset); the front end's testbench on the RTL and its bad inputs (both copies with the mend reversed) | the two own testbenches on the netlists and the layout checks, which `make signoff` runs |
 
 ## Tools
 
@@ -525,19 +634,19 @@ layout, simulation and equivalence tools named in [tools/README.rst](tools/READM
 | `make ci` | the tests that CI runs, in the table below; `-j4` runs them side by side |
 | `make placement` | synthesis and placement of the partition |
 | `make grade` | the grade's layouts of both levels to GDS, with the partition's views and the top's abstract (`make grade-placement` stops the partition at global placement, with its floorplan check) |
-| `make signoff` | every release from a clean checkout: both levels of release 1.0 to GDS, release 1.1's ECO, the grade's base of both levels and release 2.1's ECO, and release 3.0's levels; the sign-off command on all eight configurations and on both pattern workload variants; the own checks on every release's layouts with their bad inputs; release 3.0's power targets, breakdown and own testbench. It stops at the start unless build/ has 45 GB free, and runs at most three top sign-offs at a time; `-j4` runs the rest side by side |
+| `make signoff` | every release from a clean checkout: both levels of release 1.0 to GDS, release 1.1's ECO, the grade's base of both levels and release 2.2's top, and release 3.1's levels; the sign-off command on all eight configurations and on both pattern workload variants; the own checks on every release's layouts with their bad inputs; release 3.1's power targets, breakdown and own testbench, and the register front end's testbench on the netlists of both mended tops. It stops at the start unless build/ has 45 GB free, and runs at most three top sign-offs at a time; `-j4` runs the rest side by side |
 | `make checks` | the own checks on the last sign-off runs (`TOP_LEVEL` and `HALF_LEVEL` name the configurations, release 1.0's by default): flat timing in both modes at SS and FF, insertion and skew, the skew report, SLVT share, IR sum, scan shift through every chain, and a four-state run |
 | `make handoff` | the hand-off views of both levels into build/handoff from their routed databases (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes, pin order, skew report), with a check of every view that is also run once on a copy with one view emptied; see [doc/integration.rst](doc/integration.rst) |
 | `make eco` | release 1.1's layout: the patched copy of the sources in build/eco/src, its synthesis, and the ECO on release 1.0's routed top in build/txffe_eco |
 | `make handoff-eco` | the hand-off views of release 1.1 into build/handoff_eco, from the ECO's layout and the partition's, with the same checks and a check that the pin order equals release 1.0's (and that check's bad input) |
-| `make err-eco` | release 2.1's ECO: the second patched copy of the sources in build/eco_err/src, its synthesis, and the ECO on the base's routed top in build/txffe_g112_eco |
+| `make err-layout` | release 2.2's top: the second patched copy of the sources in build/eco_err/src, its synthesis and its layout in build/txffe_g112_eco, around the base's partition. Release 2.1's metal-only ECO (`make err-eco`) and the table of spare clusters that it took (`make doc/spare_clusters.rst`) last ran in the build at commit a55ae33; their rules are kept in eco/err_insert/metal_eco.mk |
 | `make fault-err-insert` | the error insertion test on release 1.1's RTL, which must fail |
-| `make doc/spare_clusters.rst` | the table of spare clusters, their places, contents and the cells that the ECO took |
-| `make handoff-g112` | the hand-off views of release 2.1 into build/handoff_g112, from the ECO's top and the base's partition, with the same checks and a check that the pin order equals release 1.1's |
+| `make handoff-g112` | the hand-off views of release 2.2 into build/handoff_g112, from its top and the base's partition, with the same checks and a check that the pin order equals release 1.1's |
 | `make lp` | release 3.0's layouts of both levels: the third patched copy of the sources in build/lp/src, both levels to GDS with the partition's views and the top's abstract |
 | `make lp-checks` | release 3.0's own testbench on its RTL, the four-state gate check and their bad inputs (`make lp-bench-synth` and `lp-bench-final` run the testbench on the netlists) |
 | `make power-breakdown` | the power of releases 1.1 and 3.0 by group, unit and part, from their last sign-off runs; `make power-targets` checks the pattern workload's and the top's own cells' targets |
-| `make handoff-lp` | the hand-off views of release 3.0 into build/handoff_lp, with the same checks and a check that the pin order equals release 1.1's |
+| `make handoff-lp` | the hand-off views of release 3.1 into build/handoff_lp, with the same checks and a check that the pin order equals release 1.1's |
+| `make reg-port-bench` | the register front end's testbench on the RTL copies of releases 2.2 and 3.1; `make reg-port-fault` runs it on both copies with the mend reversed, where every fault case must fail, and `make reg-port-bench-netlist-lp` and `-err` on each top's netlists |
 | `make picture` | the layout pictures in doc/ |
 | `make excerpts RUN_COMMIT=C` | short excerpts of the last sign-off reports into runs/ |
 | `make handoff-record RUN_COMMIT=C` | the skew report and pin order of the last hand-off into runs/ |

@@ -598,8 +598,12 @@ Open, in both grades unless named:
 ## Continuous integration
 
 CI (`.ci/run`) installs what it uses and runs `make -j4 ci`, the checks that
-need no routed layout, each configuration's in a job of its own. CI's own run of commit c0dbe14
-took 15.8 minutes. A dry run of `.ci/run` from a clean clone of commit
+need no routed layout, each configuration's in a job of its own. A dry run
+of `.ci/run` from a clean clone of commit 931b9d6 (releases 3.1 and 2.2, with
+the register front end's testbench and the early check of the grade's error
+insertion top) with an empty HOME passed in 15.5 minutes on an otherwise
+quiet machine. CI's own run of commit a55ae33 took 16.1 minutes, and of commit c0dbe14
+15.8 minutes. A dry run of `.ci/run` from a clean clone of commit
 1b3f31a (release 3.0) with an empty HOME passed in 16.8 minutes on an
 otherwise quiet machine; an earlier one of it beside a release run passed
 in 57.3 minutes with the machine's memory full, and slowed that run until it

@@ -136,8 +136,10 @@ sense. If ``reg_ack`` was high when an edge sampled ``reg_req`` high, before
 the reset or on A1 or A2, and no edge has sampled ``reg_req`` low since,
 nothing is taken on E5, and ``reg_ack`` stays low. The host's next request is
 taken once ``reg_req`` has been sampled low and rises again. A reset of the
-core clears that record, as at power-up, so after both resets together a
-request held high is taken on E5 as the table gives.
+core alone keeps that record. It is cleared on a ``reg_clk`` edge on which
+the front end's reset is asserted and the core's reset, passed through a
+two-register synchronizer on ``reg_clk``, is seen, as at power-up, so after
+both resets together a request held high is taken on E5 as the table gives.
 
 The host must hold ``reg_req`` until ``reg_ack`` is high. A request that is
 lowered before E5 is not carried out if ``reg_req`` is low on E4, and is

@@ -369,8 +369,10 @@ The only crossings are these:
 * ``reg_if`` also passes the front end's reset state into ``core_clk``
   through a two-flop synchronizer, and the core takes no request while it is
   seen. The held request is copied into core registers before it is decoded.
-  From releases 2.2 and 3.1 on, that reset state, and not the core's own
-  reset, clears the acknowledge level and the held read data.
+  From releases 2.2 and 3.1 on, the request level alone clears the
+  acknowledge level and the held read data, and ``reg_if`` passes the core's
+  reset state into ``reg_clk`` through a two-flop synchronizer for its record
+  of a shown acknowledge.
 * ``cap_if`` passes ``arm`` from core to capture and ``done`` and the capture
   side's reset state from capture to core, each through a two-flop
   synchronizer. The capture memory is written on ``cap_clk`` and read on
@@ -454,9 +456,11 @@ reset          minimum length                  clears
                                                crossing and of the register
                                                port's request
 ``cap_rst_n``  8 ``cap_clk`` cycles            capture side
-``reg_rst_n``  8 ``reg_clk`` cycles            register port front end, and the
-                                               register port's acknowledge level
-                                               and read data in the core domain
+``reg_rst_n``  8 ``reg_clk`` cycles            register port front end but its
+                                               record of a shown acknowledge,
+                                               and the register port's
+                                               acknowledge level and read data
+                                               in the core domain
 ============== ============================== ==================================
 
 The core reset takes 4 cycles through the synchronizer and the two stages and

@@ -203,8 +203,8 @@ disk-space:
 	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then echo "FAIL disk-space: free $(SIGNOFF_FREE_GB) GB first"; exit 1; fi
 
 # One process of a top's sign-off run held 8 to 9 GB when the kernel stopped it for memory, with
-# four top runs and a partition's run side by side on the machine's 47 GB. So at most three run at a time: the grade's top
-# waits for release 1.0's, and release 2.1's ECO for release 1.1's, while release 3.0's runs in
+# four top runs and a partition's run side by side on the machine's 47 GB. So at most three run at a time: the grade's base
+# top waits for release 1.0's, and release 2.2's top for release 1.1's, while release 3.1's runs in
 # the first three.
 signoff-txffe_g112: | signoff-txffe
 signoff-txffe_g112_eco: | signoff-txffe_eco

@@ -42,9 +42,11 @@ err-layout: build/txffe_g112_eco/final.gds build/txffe_g112_eco/synth.v build/tx
 # sign-off of the top, after the grade partition's, and the project's own checks on its layout
 .PHONY: signoff-txffe_g112_eco own-checks-g112-eco
 # The top's power counts the partitions only in a whole run, so its figures are recorded by the
-# first whole run of its layout, and compared with the record by every later one.
+# first whole run of its layout, and compared with the record by every later one. Its frozen check
+# starts from the grade's base top, so that top is routed first.
 err_top_record = $(if $(shell grep -s '^txffe_g112_eco,power_mw,' runs/signoff.csv),,--record)
-signoff-txffe_g112_eco: signoff-ffe_half_g112 err-layout signoff/txffe_g112_power.toml $(ERR_DESIGN)
+signoff-txffe_g112_eco: signoff-ffe_half_g112 err-layout signoff/txffe_g112_power.toml $(ERR_DESIGN) \
+	build/txffe_g112/final.def
 	signoff run signoff/txffe_g112_eco.toml -j 4 $(err_top_record)
 
 own-checks-g112-eco: signoff-txffe_g112_eco

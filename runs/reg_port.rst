@@ -116,16 +116,23 @@ follows the partition's power goal. Release 2.2's own checks ran in the
 release clone after its sign-off, with the same figures as in the working
 build, whose final DEF of that top equals the release run's.
 
-In an empty build folder the error insertion top's placement started before
-the grade partition's views existed and stopped, because its rule named
-them through a variable that grade.mk sets later. Commit ba10b4f defers
-that list. In the release clone the layout was then built with ``make
-err-layout`` once the views were there, and its sign-off was started by
-hand with ``--record``, followed there by its own checks and the front end
-testbench on its netlists (6 of 6 runs on each). The whole run ended with
-status 2 after 163 minutes, from that placement alone, with 42.3 GB of memory
-in use at the most, and ``make handoff-lp`` and ``make handoff-g112`` then
+In the release clone the error insertion top's layout (``make
+err-layout``), its sign-off with ``--record``, its own checks and the front
+end testbench on its netlists (6 of 6 runs on each) were started by hand
+after the whole run, and ``make handoff-lp`` and ``make handoff-g112`` then
 passed with 22 views each and release 1.1's pin order.
+
+A whole run of commit 3c47c37 from a fresh clone with an empty build folder
+(``make -k -j4 THREADS=4 signoff``) ran every step itself: status 0 after
+185 minutes, at most 33.6 GB of memory in use (sampled every 30 s). Its
+verdicts were those of the table, every frozen check passed (release 2.2's
+against the grade base's top routed in the same run), every record check
+found the figures within 2% of the record, the front end testbench passed
+6 of 6 runs on each netlist of both tops and release 3.1's own testbench 9
+of 9 on its RTL and both netlists, and both hand-offs passed with 22 views
+each and release 1.1's pin order. A serial ``make signoff`` was not run
+whole; its dry run (``make -n signoff``) makes every file that each
+sign-off run reads before that run.
 
 Unchecked
 ---------
